@@ -195,19 +195,21 @@ access while the core is in reset get an ERROR response and change nothing.
    * - 0x000
      - ``CONTROL``
      - RW
-     - 0x00000000
-     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. Other bits read 0.
+     - 0x00000001
+     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. Other bits read 0. ``RUN`` is set after reset,
+       so the block accepts samples at once. Software clears it to preload before traffic.
    * - 0x004
      - ``DELAY``
      - RW
      - 0x00000010
-     - bits 9:0 bulk delay ``D``. A write below 16 stores 16 and one above 1,000 stores 1,000.
+     - bits 9:0 bulk delay ``D``. Bits 31:10 of a write are ignored. A value below 16 stores 16 and one
+       above 1,000 stores 1,000.
    * - 0x008
      - ``COMMAND``
      - W
      - 0
-     - bit 0 ``PRELOAD``, bit 1 ``SNAPSHOT``. Reads 0. Writing 0 does nothing. Writing both bits, or
-       either while ``BUSY`` is 1, gets ERROR and starts nothing.
+     - bit 0 ``PRELOAD``, bit 1 ``SNAPSHOT``. Reads 0. Writing 0 does nothing and gets OKAY. Writing
+       both bits, or either while ``BUSY`` is 1, gets ERROR and starts nothing.
    * - 0x00C
      - ``STATUS``
      - R, W1C
@@ -234,9 +236,9 @@ Tap windows
 -----------
 
 Word ``i`` of either window holds tap ``i``: canceller tap ``k = i`` for ``i`` below
-``12 * CANCEL_LANES`` (192), feedback tap ``j = i - 191`` from 192 to 239. A preload uses bits 17:0 of
-each word. A snapshot writes each tap sign-extended to 32 bits. Words 240 to 255 are never read by the
-core, and snapshot words 240 to 255 are never written, so they read as whatever the memory holds.
+``12 * CANCEL_LANES`` (144), feedback tap ``j = i - 143`` from 144 to 191. A preload uses bits 17:0 of
+each word. A snapshot writes each tap sign-extended to 32 bits. Words 192 to 255 are never read by the
+core, and snapshot words 192 to 255 are never written, so they read as whatever the memory holds.
 
 The windows are the fabric's own memory ports, so they work while the core is in reset. Each window
 access has wait states (reads two, writes none), and accesses complete in bus order: a read after a
@@ -257,7 +259,7 @@ write to the same word returns the written data.
    * - snapshot window write at any time
      - ERROR
    * - register access during a command
-     - OKAY, except ``COMMAND`` (ERROR)
+     - OKAY, except a ``COMMAND`` write with a command bit set (ERROR)
    * - window access in the first cycles after ``hresetn`` is released
      - waits until the core's ``BUSY`` level has passed the synchronizer after the reset (three
        ``hclk`` cycles), then OKAY or ERROR as above

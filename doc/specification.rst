@@ -2,8 +2,8 @@ Gavarnie-EC specification
 =========================
 
 Gavarnie-EC removes the repeater's own transmitted signal from its receive samples and equalizes what
-is left. Twenty lanes of twelve taps hold their taps in register rings and multiply them by 3-bit
-symbols with shifts and adds. Sixteen canceller lanes see the transmitted symbols behind a
+is left. Lanes of twelve taps hold their taps in register rings and multiply them by 3-bit symbols
+with shifts and adds. Twelve canceller lanes (``CANCEL_LANES``) see the transmitted symbols behind a
 programmable bulk delay, and four feedback lanes see past decisions. A tree adds the lane sums, the
 total is subtracted from the sample, and the result is sliced. Every tap adapts by LMS once the
 trellis decoder's final decision for that symbol arrives.
@@ -11,6 +11,15 @@ trellis decoder's final decision for that symbol arrives.
 The block is one flat SystemVerilog design, ``gavarnie_ec``, hardened on IHP SG13G2 at 140 MHz. The
 ports, registers and memory windows are given in the interface specification. This document gives
 the function, the schedule, the memories, clocking and resets, and the floorplan.
+
+Size
+----
+
+The first synthesis, at 16 canceller lanes, gave 40,963 standard cells with buffers and ties aside,
+about 1,920 for each canceller lane with its share of the tree. Twelve canceller lanes come nearest the
+planned 33,000 cells, at about 33,300, so ``CANCEL_LANES`` is 12. The canceller then spans 144 taps,
+13.4 us at 10.76 MS/s, and the feedback equalizer 48 taps. The count and the choice are recorded in
+the run records.
 
 Number formats
 --------------
@@ -51,8 +60,9 @@ is the tap's update regressor for symbol ``m``. Because ``e`` lies within -8640 
 fits 10 bits, and ``e10 * L(x)`` fits 19 bits.
 
 Sums and the decision come from one adder. For example, ``r = 128`` and ``T = 256`` give
-``S = 131,328``, so ``eq = 128`` and ``d = 5``. With ``T = 257`` the sum is one lower, ``eq`` is
-still 128 and ``d`` is 4, because the decision threshold lies half an LSB below the output code.
+``S = 131,328``, so ``eq = 128`` and ``d = 5``. With ``T = 513`` the sum falls to 131,071, just below
+the threshold, and ``eq`` is 127 and ``d`` is 4. Because both come from ``S``, ``eq`` and ``d`` always
+change together.
 
 Indices
 -------
@@ -67,8 +77,8 @@ cycle after edge 4 of its slot, so the decoder sees it at edge 5. A decision str
 from edge 6 of slot ``n`` up to edge 5 of the next slot belongs to sample ``n``, and is taken as the
 early decision ``de(n - 12)`` or the final decision ``f(n - 192)``. While no later sample arrives, the
 window stays open. Indices below zero are
-discarded. Only the first strobe of each kind for an index is used. Later ones are ignored and set
-``EXTRA_DECISION``.
+discarded without a flag, as are strobes before the first sample after a core reset. Only the first
+strobe of each kind for an index counts. Later ones are ignored and set ``EXTRA_DECISION``.
 
 The transmit index ``t`` is the index at which the next transmit symbol will be written. It starts at
 0 after a core reset and advances by one for every ``tx_valid`` strobe and for every inserted symbol.
@@ -78,14 +88,18 @@ Two rules keep it aligned with ``sigma``:
   symbol (level 0) is written at ``t`` in the cycle of the 20th edge, ``t`` advances, and ``TX_GAP`` is
   set. The gap count then restarts, so a stopped modulator inserts one symbol every 20 cycles. Nothing
   is inserted before the first strobe after a core reset. A single lost strobe at the usual spacing of
-  12 to 14 cycles is thus replaced by a level-0 symbol and the alignment is kept.
-* Slip. At every slot start, ``t`` is compared with ``sigma`` of the new sample. Where ``t - sigma`` is
+  12 to 14 cycles is thus replaced by a level-0 symbol and the alignment is kept. A strobe sampled at
+  the 20th edge itself prevents the insertion.
+* Slip. At every slot start, ``t`` as it stood before that edge is compared with ``sigma`` of the new
+  sample, and a transmit strobe sampled at the same edge is written after the comparison. Where ``t - sigma`` is
   below -1 or above +1, ``t`` is set to ``sigma`` and ``TX_SLIP`` is set. A forward correction also
   sets the history floor to the new ``t``, and every symbol below the floor reads as missing. One
   cycle of jitter between the two strobes leaves ``t - sigma`` at 0 or 1 and moves nothing.
 
 The history value at index ``i``, ``H[i]``, is the last symbol written at ``i`` since the core reset,
-or missing where ``i`` is negative or below the floor. The bulk delay ``D`` (16 to 1,000) is read at
+or missing where ``i`` is negative or below the floor. The memory holds 2,048 symbols, so this holds as
+long as ``t`` has not run more than 854 symbols ahead of ``sigma`` before a backward correction, which
+only a modulator running for thousands of symbols while ``RUN`` is 0 can do. The bulk delay ``D`` (16 to 1,000) is read at
 each slot start.
 
 Filter and regressors
@@ -126,8 +140,9 @@ A missing final decision counts as level 0. An early decision is on time when it
 at edge 6 to 10 of its slot. One sampled after edge 10 but before the next sample's edge 0 is
 late: it sets ``EARLY_LATE``, tap 13 has already used ``d(n - 12)``, and the late value still replaces
 it for taps 14 to 48. A strobe sampled at or after the next sample's edge 0 is discarded and sets
-``EARLY_LATE``. Where no early strobe arrives for an index of 0 or more, ``EARLY_MISSING`` is set and the
-block's own decision stands in everywhere.
+``EARLY_LATE``, and it still counts as the strobe for its index. Where no early strobe arrives for an
+index of 0 or more by the next sample's edge 0, ``EARLY_MISSING`` is set and the block's own decision
+stands in everywhere. Feedback regressors of negative index are missing.
 
 The total is exact:
 
@@ -146,7 +161,8 @@ to each tap the increment of its own update regressor, after using the tap's old
 ``n + 2`` when any of these holds:
 
 * ``ADAPT`` is 0,
-* slot ``n`` took no final decision (``FINAL_MISSING`` is set if ``m`` is 0 or more),
+* slot ``n`` took no final decision (``FINAL_MISSING`` is set if ``m`` is 0 or more, when the window
+  closes at edge 5 of the next slot),
 * ``m`` is negative,
 * a preload or a snapshot is in progress (adaptation pauses for every pass of the command).
 
@@ -185,7 +201,7 @@ sets ``OVERRUN``. Every lane runs one pass of 12 steps, at edges 1 to 12, for ev
      - Lane sums registered.
    * - 14
      - group register
-     - Five group sums registered.
+     - Group sums registered, one for each four lanes.
    * - 15
      - tree final register
      - ``T(n + 1)`` registered, edge 3 of the next slot at the shortest spacing.
@@ -201,16 +217,22 @@ Taps and commands
 A preload replaces every tap with the contents of the preload memory, and a snapshot copies every tap
 into the snapshot memory. Tap ``i`` of the memory layout is canceller tap ``k = i`` for ``i`` below
 ``12 * CANCEL_LANES`` and feedback tap ``j = i - 12 * CANCEL_LANES + 1`` above it. A command moves one
-lane per pass, canceller lanes 0 upward and then feedback lanes 0 to 3, through daisy chains that
-follow the floorplan. A lane can finish in the next pass, because its chain stage is clocked only
-in passes.
+lane per pass through one daisy chain that follows the floorplan. A preload takes canceller lanes 0
+upward and then feedback lanes 0 to 3. A snapshot takes them in the reverse order, because a lane that
+puts its own taps into the chain cannot pass on the words of the lane before it in the same step. A
+lane can finish in a later pass, because the chain is clocked only in passes, and a whole command
+takes ``CANCEL_LANES + 6`` passes (18 at twelve canceller lanes). The command owns every pass that
+starts after the core takes it, and ``BUSY`` falls at edge 11 of its last pass.
 
 While ``RUN`` is 1 the passes are the sample passes. While ``RUN`` is 0 samples are ignored, and the
 command runs its own rotate-only passes, back to back, which shift no window, form no sum and apply no
 update, so a preload or snapshot completes with no receive traffic. A change of ``RUN`` takes effect
 only when no pass is in progress or at the last step of a pass, so a ring always rotates a whole number
-of passes. Outputs during a preload in traffic mix old and new taps and are not defined. A snapshot is
-coherent, because adaptation pauses for the command.
+of passes. Outputs during a preload in traffic mix old and new taps and are not defined. Where the
+preloaded feedback taps 1 to 12 are not zero, those outputs feed back through the block's own
+decisions, so software that preloads in traffic should keep them at zero. A snapshot is coherent,
+because adaptation pauses for the command. After a core reset aborts a snapshot, the snapshot memory
+holds a partial set until the next complete snapshot.
 
 Memories
 --------
@@ -241,10 +263,11 @@ Memories
      - tap snapshots, sign-extended to 32 bits. Port A on ``clk``, port B on ``hclk``
      - both
 
-2,048 history symbols cover the longest look-back, ``D = 1000`` plus 204 taps plus 194 slots of update
-delay plus 8 in packing, with 642 to spare. Words that have not been written since the core reset are
+2,048 history symbols cover the longest look-back, ``D = 1000`` plus 144 canceller taps plus 194 slots
+of update delay plus 8 in packing, with 702 to spare. Words that have not been written since the core reset are
 never used. Every read data bus goes straight into a flip-flop placed at the macro, because the
-slow-corner clock-to-output is 5.1 to 5.4 ns of the 7.142 ns period. ``A_DLY`` and ``B_DLY`` are tied
+slow-corner clock-to-output is 5.1 to 5.4 ns of the 7.142 ns period. On the fabric side the 20 ns
+period leaves room for a three-way choice in front of the ``hrdata`` flip-flops. ``A_DLY`` and ``B_DLY`` are tied
 high and the BIST pins are tied off.
 
 Clocks, resets and crossings
@@ -267,10 +290,12 @@ and the core's inputs are ignored. A fabric reset alone clears only the bus side
 configuration, taps and traffic. After either reset an access in the first cycle is accepted.
 
 Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover each lane's
-tap ring, its update stages and both regressor windows, enabled for the 12 steps of every pass. A
-second gate on each lane covers the registers outside the ring that hold ``e10``, ``step`` and the
-update products, enabled in passes that apply an update. No partial update survives the end of a
-pass, so the next pass never needs the second gate.
+tap ring, its update path and both regressor windows, enabled for the 12 steps of every pass. A second
+gate on each lane covers its lane sum register, loaded at edge 13 of sample passes. The update
+registers sit outside the lanes, one set per group of four lanes: ``step``, the update flag and ``e10``
+times each odd factor. They load at every edge with no step and at the last step of a pass, under a
+gate of their own that opens only when an enabled update is loaded. Each tap's increment is added in
+the step that takes the tap, so no partial update survives the end of a pass.
 
 Test
 ----
