@@ -183,8 +183,8 @@ module ec_history (
     end
   end
 
-  // Write queue of two. Symbols wait while the two reads hold the port; in-spec traffic never
-  // has more than two waiting.
+  // Write queue of two. Symbols wait while the two reads hold the port, and transmit strobes at least
+  // 12 cycles apart never leave more than two waiting.
   assign port_busy = read_filter_q | read_update_q;
   assign pop       = head_valid_q & ~port_busy;
 

@@ -63,8 +63,8 @@ module ec_sequencer (
   localparam logic [2:0] ADDR_STATUS  = 3'd3;
   localparam logic [2:0] ADDR_SAMPLES = 3'd4;
 
-  localparam logic [7:0] EARLY_FIRST_SLOT = 8'd13;
-  localparam logic [7:0] FINAL_FIRST_SLOT = 8'd193;
+  localparam logic [15:0] EARLY_FIRST_SLOT = 16'd12;
+  localparam logic [15:0] FINAL_FIRST_SLOT = 16'd192;
 
   // configuration and status
   logic        run_q;
@@ -89,7 +89,8 @@ module ec_sequencer (
 
   // slot timing and indices
   logic [3:0]  slot_edge_q;
-  logic [7:0]  warmup_q;
+  logic        early_ready_q;
+  logic        final_ready_q;
   logic [11:0] sigma_q;
 
   // decision inputs and windows
@@ -102,6 +103,7 @@ module ec_sequencer (
   logic        window_final_ok_q;
   logic        early_seen_q;
   logic        early_taken_q;
+  logic        early_arrived_q;
   logic        early_on_time_q;
   logic [2:0]  early_code_q;
   logic        final_seen_q;
@@ -195,18 +197,23 @@ module ec_sequencer (
       slot_edge_q <= slot_edge_q + 4'd1;
   end
 
-  // Sample and symbol indices. sigma_q holds the index of the latest strobe taken, so it leaves reset
+  // Sample and symbol indices. The ready flags remember that slot 12 and slot 192 have been reached,
+  // because the sample count wraps. sigma_q holds the index of the latest strobe taken, so it leaves reset
   // at -1 and holds sigma(n) in the cycle after sample n's edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      samples_q <= '0;
-      warmup_q  <= '0;
-      sigma_q   <= '1;
+      samples_q     <= '0;
+      early_ready_q <= 1'b0;
+      final_ready_q <= 1'b0;
+      sigma_q       <= '1;
     end else begin
-      if (accept_d)
+      if (accept_d) begin
         samples_q <= samples_q + 16'd1;
-      if (accept_d && warmup_q != FINAL_FIRST_SLOT)
-        warmup_q <= warmup_q + 8'd1;
+        if (samples_q == EARLY_FIRST_SLOT)
+          early_ready_q <= 1'b1;
+        if (samples_q == FINAL_FIRST_SLOT)
+          final_ready_q <= 1'b1;
+      end
       if (accept_d | drop_d)
         sigma_q <= sigma_q + 12'd1;
     end
@@ -242,20 +249,25 @@ module ec_sequencer (
       window_final_ok_q <= 1'b0;
       early_seen_q      <= 1'b0;
       early_taken_q     <= 1'b0;
+      early_arrived_q   <= 1'b0;
       early_on_time_q   <= 1'b0;
       early_code_q      <= '0;
       final_seen_q      <= 1'b0;
       final_code_q      <= '0;
     end else if (rollover) begin
-      window_early_ok_q <= (warmup_q >= EARLY_FIRST_SLOT);
-      window_final_ok_q <= (warmup_q == FINAL_FIRST_SLOT);
+      window_early_ok_q <= early_ready_q;
+      window_final_ok_q <= final_ready_q;
       early_seen_q      <= early_in_valid_q;
       early_taken_q     <= early_in_valid_q;
+      early_arrived_q   <= early_in_valid_q;
       early_on_time_q   <= early_in_valid_q;
       early_code_q      <= early_in_code_q;
       final_seen_q      <= final_in_valid_q;
       final_code_q      <= final_in_code_q;
     end else begin
+      // A strobe sampled at the next sample's edge 0 is discarded but still counts as arrived
+      if (early_in_valid_q && (slot_edge_q > 4'd6 || slot_edge_q == 4'd0))
+        early_arrived_q <= 1'b1;
       if (early_in_valid_q && !early_seen_q) begin
         early_seen_q    <= 1'b1;
         early_taken_q   <= (slot_edge_q > 4'd6);
@@ -276,7 +288,7 @@ module ec_sequencer (
     final_missing_set = 1'b0;
     extra_set         = 1'b0;
     if (rollover) begin
-      early_missing_set = window_early_ok_q & ~early_taken_q;
+      early_missing_set = window_early_ok_q & ~early_arrived_q;
       final_missing_set = window_final_ok_q & ~final_seen_q;
     end else begin
       if (early_in_valid_q && window_early_ok_q) begin

@@ -4,7 +4,7 @@
 // snapshot selects one lane per pass from the tail end back to lane 0, because a selected lane drops what
 // its upstream neighbour offers, and writes every word that arrives at the chain's tail.
 module ec_tap_port #(
-  parameter int CANCEL_LANES = 16
+  parameter int CANCEL_LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,10 +63,7 @@ module ec_tap_port #(
   logic        ending;
 
   logic        issuing;
-  logic [4:0]  issue_lane_q;
-  logic [3:0]  issue_step_q;
   logic [3:0]  issue_head_q;
-  logic [7:0]  issue_base_q;
   logic [3:0]  issue_tap;
 
   logic        flight_valid_q;
@@ -115,36 +112,26 @@ module ec_tap_port #(
   assign busy         = busy_q;
   assign pass_request = busy_q & ~(owned_q & (pass_index_q == LAST_PASS));
 
-  // preload stream counters
-  assign issuing   = busy_q & ~snapshot_q & (issue_lane_q <= LAST_LANE);
-  assign issue_tap = (issue_lane_q >= FIRST_FEEDBACK) ? 4'd11 - issue_head_q : issue_head_q;
+  // Preload stream. Lane L is read in owned pass L, so the pass index and step count also address the
+  // memory, and only the ring head position needs its own counter.
+  assign issuing   = busy_q & ~snapshot_q & (pass_index_q <= LAST_LANE);
+  assign issue_tap = (pass_index_q >= FIRST_FEEDBACK) ? 4'd11 - issue_head_q : issue_head_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_lane_q <= '0;
-      issue_step_q <= '0;
+    if (!rst_n)
       issue_head_q <= '0;
-      issue_base_q <= '0;
-    end else if (command_start) begin
-      issue_lane_q <= '0;
-      issue_step_q <= '0;
+    else if (command_start)
       issue_head_q <= FIRST_HEAD;
-      issue_base_q <= '0;
-    end else if (command_step && issuing) begin
-      if (issue_step_q == 4'd11) begin
-        issue_lane_q <= issue_lane_q + 5'd1;
-        issue_step_q <= '0;
+    else if (command_step) begin
+      if (pass_wrap)
         issue_head_q <= (issue_head_q >= 4'd10) ? issue_head_q - 4'd10 : issue_head_q + 4'd2;
-        issue_base_q <= issue_base_q + 8'd12;
-      end else begin
-        issue_step_q <= issue_step_q + 4'd1;
+      else
         issue_head_q <= (issue_head_q == 4'd11) ? 4'd0 : issue_head_q + 4'd1;
-      end
     end
   end
 
   assign preload_select  = command_step & issuing;
-  assign preload_address = issue_base_q + {4'd0, issue_tap};
+  assign preload_address = {pass_index_q, 3'd0} + {1'b0, pass_index_q, 2'd0} + {4'd0, issue_tap};
 
   // read data straight into the chain head register, tags alongside
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,7 +145,7 @@ module ec_tap_port #(
       load_word      <= '0;
     end else if (command_step) begin
       flight_valid_q <= issuing;
-      flight_lane_q  <= issue_lane_q;
+      flight_lane_q  <= pass_index_q;
       flight_tap_q   <= issue_tap;
       load_valid     <= flight_valid_q;
       load_lane      <= flight_lane_q;
