@@ -117,6 +117,30 @@ if {$snapshot_lx - $preload_ux < 4 * $halo} {
   utl::error FLW 904 "The 2P memories leave no room for the AHB pins between them"
 }
 
+# Memory legality
+# The flow stops here on a memory off the manufacturing grid, outside the core
+# or over another one.
+set grid [expr {round([$tech getManufacturingGrid])}]
+set macros [concat $north_macros $south_macros]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    utl::error FLW 906 "[$inst getName] is off the manufacturing grid"
+  }
+  if {[$box xMin] < [um $core_lx] || [$box yMin] < [um $core_ly] ||
+      [$box xMax] > [um $core_ux] || [$box yMax] > [um $core_uy]} {
+    utl::error FLW 907 "[$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 908 "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 # Halos around the memories
 foreach inst [concat $north_macros $south_macros] {
   $inst setPlacementStatus FIRM
