@@ -156,6 +156,7 @@ class Core:
         self.active_from = 0
         self.register_ops = {}
         self.slot_hooks = []
+        self.reset_hooks = []
         self.clear()
 
     def clear(self):
@@ -298,6 +299,8 @@ class Core:
     # Reset
 
     def core_reset(self, time):
+        for hook in self.reset_hooks:
+            hook(self, time)
         if self.command is not None:
             if self.command["kind"] == "snapshot":
                 for index in range(TAPS):

@@ -7,9 +7,9 @@ import sys
 import tempfile
 
 from model.gavarnie_model import (
-    CANCEL_TAPS, COMMAND, COMMAND_PASSES, CONTROL, DELAY, EARLY_DELAY, FINAL_DELAY, PRELOAD_BASE, SAMPLES,
-    SNAPSHOT_BASE, STATUS, TAPS, UNKNOWN, UPDATE_DELAY, VARIANTS, BusOp, CLK_PS, Simulation, Stimulus, clk_edge_after,
-    hclk_edge_after, hclk_edge_time, level, region)
+    CANCEL_LANES, CANCEL_TAPS, COMMAND, COMMAND_PASSES, CONTROL, DELAY, EARLY_DELAY, EARLY_LATE, EARLY_MISSING,
+    FEEDBACK_TAPS, FINAL_DELAY, PRELOAD_BASE, SAMPLES, SNAPSHOT_BASE, STATUS, TAPS, UNKNOWN, UPDATE_DELAY, VARIANTS,
+    BusOp, CLK_PS, Simulation, Stimulus, clk_edge_after, hclk_edge_after, hclk_edge_time, level, odd_factor, region)
 
 GENERATOR = "python3 -m model.gen_cases"
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -135,6 +135,7 @@ class Case:
         self.queued = set()
         self.figures = []
         self.checks = []
+        self.reset_hooks = []
 
     # Time helpers
 
@@ -267,6 +268,8 @@ class Case:
                 decoder = self.decoder
                 decoder.stimulus = self.stimulus
             simulation = Simulation(self.stimulus, variant, decoder)
+            if number == 0:
+                simulation.core.reset_hooks.extend(self.reset_hooks)
             pulses, results = simulation.run()
             variants.append((variant, pulses, results, simulation.core))
         self.nominal_core = variants[0][3]
@@ -693,7 +696,7 @@ def case_decisions():
 
     def phase(count, spacing=12):
         case.traffic(count, channel, spacing=spacing)
-        checkpoint(case, channel)
+        return checkpoint(case, channel)
 
     def override(n, events):
         decoder.overrides[n] = events
@@ -721,10 +724,13 @@ def case_decisions():
     override(base + 5, [(12, "de", "other"), (14, "df", None)])
     phase(20)
 
-    # early sampled at edge 3 of the next slot is discarded after the index was found missing
-    base = case.stream
-    override(base + 5, [(15, "de", "other"), (14, "df", None)])
-    phase(20)
+    # Early strobes sampled at edges 1 to 5 of the next slot, one per index. Each is discarded after the
+    # index was found missing at edge 0, so every STATUS read shows both flags.
+    late_reads = []
+    for edge in range(1, 6):
+        base = case.stream
+        override(base + 5, [(12 + edge, "de", "other"), (14, "df", None)])
+        late_reads.append(phase(20))
 
     # repeated early and repeated final
     base = case.stream
@@ -757,6 +763,12 @@ def case_decisions():
     def check(case_, variants):
         core = variants[0][3]
         require(core.updates > 150, "too few updates")
+        flags = {id(op): (response, data) for op, response, data, mask in case_.expect_bus}
+        both = 1 << EARLY_LATE | 1 << EARLY_MISSING
+        for edge, op in enumerate(late_reads, 1):
+            response, data = flags[id(op)]
+            require(response == "OKAY" and data & 0x1FE == both,
+                    f"STATUS after the early strobe at edge {edge} of the next slot reads 0x{data:03X}")
     case.checks.append(check)
     case.finish()
     return case
@@ -765,9 +777,10 @@ def case_decisions():
 def checkpoint(case, channel, spacer=12):
     """Read and clear STATUS while the samples keep coming."""
     case.traffic(spacer, channel)
-    case.read(STATUS, at=case.hclk_at(case.now))
+    status = case.read(STATUS, at=case.hclk_at(case.now))
     case.write(STATUS, 0x1FE)
     case.traffic(spacer, channel)
+    return status
 
 
 def case_transmit():
@@ -824,7 +837,8 @@ def case_transmit():
 
 
 def case_core_reset():
-    case = Case("core_reset", 108, "rst_n alone in mid-traffic during a snapshot, with decisions in flight")
+    case = Case("core_reset", 108,
+                "rst_n alone in mid-traffic, during a snapshot and after a whole pass, with decisions in flight")
     rng = case.rng
     channel = Channel(rng, delay=64, echo={0: 0.06, 1: -0.03, 4: 0.015}, isi={1: 0.04}, noise=2.0)
     configure(case, 64, control(1, 1, 6), echo_taps(channel, {1: 0.04}))
@@ -867,15 +881,61 @@ def case_core_reset():
     case.settle()
     case.read(SAMPLES)
     case.read(STATUS)
+    case.settle()
+
+    # Second rst_n right after a whole pass, with a final decision in flight. Every regressor window then
+    # holds symbols and decisions, and only the reset makes them missing.
+    case.traffic(200, channel)
+    last = case.now - 12
+    second_release = last + 40
+    case.core_reset((last + 13) * CLK_PS + 3000, second_release)
+
+    # Nonzero taps by a preload with RUN cleared, whose rotate-only passes shift no window. The first
+    # passes after RUN is set must then take every window position they have not yet filled as missing.
+    taps = [rng.choice((-1, 1)) * rng.randrange(3000, 9000) for _ in range(TAPS)]
+    case.now = second_release + 20
+    case.write(CONTROL, control(0))
+    case.preload(taps)
+    case.command(1)
+    case.wait_busy()
+    case.write(CONTROL, control(1))
+    case.settle()
+    case.traffic(160, channel)
+    case.settle()
+    case.read(SAMPLES)
+    case.read(STATUS)
+
+    states = []
+
+    def capture(core, time):
+        states.append({"first_edge": core.slot_edge.get(0), "samples": core.next_index, "updates": core.updates,
+                       "filter": list(core.filter_window),
+                       "feedback": [core.feedback_regressor(core.next_index, j) for j in range(1, FEEDBACK_TAPS + 1)]})
+    case.reset_hooks.append(capture)
 
     def check(case_, variants):
-        core = variants[0][3]
+        require(len(states) == 2, f"{len(states)} core resets in traffic")
+        second, core = states[1], variants[0][3]
         after = strobes - 12
-        require(core.slot_edge[0] == release + 1, "the strobe in the first cycle after the release is not sample 0")
-        require(core.next_index == after + 300, "samples after the reset")
+        require(second["first_edge"] == release + 1, "the strobe in the first cycle after the release is not sample 0")
+        require(second["samples"] == after + 500, "samples after the reset")
         before = [pulse for pulse in case_.expect_pulses if pulse[1] < release]
         require(len(before) == 300 + 9, f"{len(before)} pulses before the reset")
-        require(core.updates > 150, "too few updates after the restart")
+        require(second["updates"] > 150, "too few updates after the restart")
+
+        # A window that kept its entries through the second reset would add these to T(1), entry k - 1 of
+        # the old window standing at position k in the first pass. Each lane must move eq(1) on its own.
+        moved = [0] * (CANCEL_LANES + 4)
+        for k in range(1, CANCEL_TAPS):
+            require(second["filter"][k - 1] is not None, f"canceller window entry {k - 1} missing at the reset")
+            moved[(k - 1) // 12] += taps[k] * odd_factor(second["filter"][k - 1])
+        for j in range(2, FEEDBACK_TAPS + 1):
+            code = second["feedback"][j - 1]
+            require(code not in (None, UNKNOWN), f"feedback regressor of tap {j} missing at the reset")
+            moved[CANCEL_LANES + (j - 2) // 12] += taps[CANCEL_TAPS + j - 1] * odd_factor(code)
+        for lane, change in enumerate(moved):
+            require(abs(change) >= 1024 and abs(core.eq[1]) + abs(change) // 1024 + 2 < 8191,
+                    f"a stale window in lane {lane} moves T(1) by {change} only")
     case.checks.append(check)
     case.finish()
     return case
