@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something, with its record. Slack is at the slow corner (1.08 V, 125 C) with
+5% derate and 0.215 ns setup uncertainty; hold is the worst over the slow and fast corners. Overflow is
+the placer's routing estimate until a global route exists. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ``46ef341`` (16 lanes)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 749,860
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - ``dd86c86``
+     - detailed placement
+     - -3.29
+     - -7,041
+     - not timed
+     - 9.85% of tiles (estimate)
+     -
+     - 715,256 at floorplan
+     - :doc:`r02_first_placement`
+   * - r03
+     - ``dd86c86``
+     - clock tree with repair
+     - -0.76
+     - -131
+     - met
+     - not routed
+     -
+     - about 722,000
+     - :doc:`r03_clock_tree_trial`
