@@ -1,10 +1,14 @@
 include = "signoff/gavarnie_ec.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/gavarnie_ec/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/gavarnie_ec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/gavarnie_ec/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/gavarnie_ec/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
