@@ -271,25 +271,59 @@ module gavarnie_ec #(
   // verilator lint_on PINCONNECTEMPTY
 
   // Update registers, one per group of lanes. They load at every edge that performs no step and at the
-  // last step, so a pass sees one value throughout. e10 times each odd factor is formed here, once for all
-  // groups, to keep the multiply off the lanes' update path.
-  logic [95:0] update_products;
-  logic        group_enable [GROUPS];
-  logic [3:0]  group_step [GROUPS];
-  logic [95:0] group_products [GROUPS];
-  logic        group_middle [GROUPS];
-  logic        group_sum_valid [GROUPS];
+  // last step, so a pass sees one value throughout. The increments of the eight codes are formed here,
+  // once for all groups, as {e10 o(c), 7'b0} >>> step, so that a lane only selects one and adds it with its
+  // lowest bit as the rounding carry. |e10| <= 270 keeps every product in 12 bits.
+  //
+  // The shifted increments pass one register of their own before the group registers, because STEP fans
+  // out over the whole shifter. e10 settles at edge 7 of the slot that closes a window and STEP changes
+  // only on a register write, so the register holds the next pass's increments from edge 8 on, well
+  // before the group registers take them at the last step. The update flag stays direct.
+  logic         update_exact;
+  logic [75:0]  scaled_next;
+  logic [75:0]  scaled_q;
+  logic         exact_q;
+  logic [151:0] update_increments;
+  logic [151:0] group_increments [GROUPS];
+  logic         group_middle [GROUPS];
+  logic         group_sum_valid [GROUPS];
 
-  for (genvar c = 0; c < 8; c++) begin : g_product
-    assign update_products[12*c +: 12] = 12'($signed(upd_next_e10) * (2 * c - 7));
+  // The shift drops no one bits of any product when it drops none of e10, because every o(c) is odd
+  assign update_exact = (upd_next_step <= 4'd7) || ((upd_next_e10 & ~(10'h3ff << (upd_next_step - 4'd7))) == '0);
+
+  for (genvar c = 4; c < 8; c++) begin : g_scale
+    logic [11:0] product;
+
+    assign product = 12'($signed(upd_next_e10) * (2 * c - 7));
+    assign scaled_next[19*(c-4) +: 19] = $unsigned($signed({product, 7'b0}) >>> upd_next_step);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_q <= '0;
+      exact_q <= 1'b1;
+    end else begin
+      scaled_q <= scaled_next;
+      exact_q <= update_exact;
+    end
+  end
+
+  // Code 7 - c has the factor -o(c). Its value is the complement of that of code c, which is one below the
+  // negated value unless the shift was exact, and setting the lowest bit then gives the same rounded
+  // increment in the lane. Without an enabled update the codes hold 0 and -1, which both add nothing.
+  for (genvar c = 4; c < 8; c++) begin : g_increment
+    logic [18:0] scaled;
+
+    assign scaled = scaled_q[19*(c-4) +: 19] & {19{upd_next_enable}};
+    assign update_increments[19*c +: 19] = scaled;
+    assign update_increments[19*(7-c) +: 19] = {~scaled[18:1], ~scaled[0] | exact_q};
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_update
-    logic       load;
-    logic       enable;
-    logic [3:0] step;
-    logic [95:0] products;
-    logic       products_clk;
+    logic         load;
+    logic         enable;
+    logic [151:0] increments;
+    logic         increments_clk;
 
     assign load = !(pass_start || group_middle[g]);
 
@@ -301,26 +335,30 @@ module gavarnie_ec #(
       end
     end
 
+    // The gate opens for an enabled update, and once more when updates stop, to load zeros
     ec_clock_gate u_gate (
       .clk     (clk),
-      .enable  (load && upd_next_enable),
+      .enable  (load && (upd_next_enable || enable)),
       .scan_en (scan_en),
-      .gclk    (products_clk)
+      .gclk    (increments_clk)
     );
 
-    always_ff @(posedge products_clk) begin
-      step <= upd_next_step;
-      products <= update_products;
+    always_ff @(posedge increments_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        increments <= '0;
+      end else begin
+        increments <= update_increments;
+      end
     end
 
-    assign group_enable[g] = enable;
-    assign group_step[g] = step;
-    assign group_products[g] = products;
+    assign group_increments[g] = increments;
   end
 
   // Lane array in chain order: canceller lanes, then feedback lanes 0 to 3
   logic [3:0]  filter_link [LANES];
   logic [3:0]  update_link [LANES];
+  logic [3:0]  filter_link_next [LANES];
+  logic [3:0]  update_link_next [LANES];
   logic        chain_valid [LANES + 1];
   logic [4:0]  chain_lane [LANES + 1];
   logic [3:0]  chain_q [LANES + 1];
@@ -344,29 +382,49 @@ module gavarnie_ec #(
 
     logic [3:0] filter_in;
     logic [3:0] update_in;
+    logic [3:0] filter_in_next;
+    logic [3:0] update_in_next;
+    logic [3:0] filter_late;
     logic [3:0] filter_fix;
 
-    // Window inputs
+    // Window inputs. A canceller lane also sees, at its last step, the entries it takes at step 0 of the
+    // next pass. ec_history changes its symbols only at edges 4 and 5 of a slot, in the middle of that
+    // slot's pass, so they serve as both.
     if (l == 0) begin : g_first
       assign filter_in = filter_symbol;
       assign update_in = update_symbol;
+      assign filter_in_next = filter_symbol;
+      assign update_in_next = update_symbol;
+      assign filter_late = '0;
       assign filter_fix = '0;
     end else if (l < CANCEL_LANES) begin : g_cancel
       assign filter_in = filter_link[l - 1];
       assign update_in = update_link[l - 1];
+      assign filter_in_next = filter_link_next[l - 1];
+      assign update_in_next = update_link_next[l - 1];
+      assign filter_late = '0;
       assign filter_fix = '0;
     end else if (l == CANCEL_LANES) begin : g_own
       assign filter_in = {1'b1, eq_decision};
       assign update_in = final_symbol;
+      assign filter_in_next = '0;
+      assign update_in_next = '0;
+      assign filter_late = '0;
       assign filter_fix = '0;
     end else if (l == CANCEL_LANES + 1) begin : g_early
       // tap 13 takes an on-time early decision, tap 14 any early decision taken
-      assign filter_in = early13[3] ? early13 : filter_link[l - 1];
+      assign filter_in = filter_link[l - 1];
       assign update_in = update_link[l - 1];
+      assign filter_in_next = '0;
+      assign update_in_next = '0;
+      assign filter_late = early13;
       assign filter_fix = early_window;
     end else begin : g_feedback
       assign filter_in = filter_link[l - 1];
       assign update_in = update_link[l - 1];
+      assign filter_in_next = '0;
+      assign update_in_next = '0;
+      assign filter_late = '0;
       assign filter_fix = '0;
     end
 
@@ -383,12 +441,15 @@ module gavarnie_ec #(
       .pass_middle     (lane_middle[l]),
       .filter_in       (filter_in),
       .update_in       (update_in),
+      .filter_in_next  (filter_in_next),
+      .update_in_next  (update_in_next),
+      .filter_late     (filter_late),
       .filter_fix      (filter_fix),
       .filter_out      (filter_link[l]),
       .update_out      (update_link[l]),
-      .upd_enable      (group_enable[GROUP]),
-      .upd_step        (group_step[GROUP]),
-      .upd_products    (group_products[GROUP]),
+      .filter_out_next (filter_link_next[l]),
+      .update_out_next (update_link_next[l]),
+      .upd_increments  (group_increments[GROUP]),
       .chain_in_valid  (chain_valid[l]),
       .chain_in_lane   (chain_lane[l]),
       .chain_in_q      (chain_q[l]),
