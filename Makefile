@@ -90,3 +90,86 @@ ci-layout: $(RESULTS)/3_place.odb
 	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS)
 	! openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS) \
 	    --damage tests/cases/floorplan_damage.json
+
+# Scan shift and four-state checks
+# scan-shift traces the chains of NETLIST (by default the final netlist, else one written from the
+# placed database) and shifts a pattern through all eight in Verilator.
+SIMCHECK := build/simcheck
+NETLIST ?=
+SCAN_SHIFT = python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST)) --jobs 3
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+scan-shift:
+	$(SCAN_SHIFT)
+
+# Swapped scan inputs must break the trace, and a clock gate without its test enable the shift.
+scan-shift-bad:
+	mkdir -p $(SIMCHECK)
+	! $(SCAN_SHIFT) --damage swap > $(SIMCHECK)/scan_bad_swap.log 2>&1
+	grep '^damage\|^TRACE\|^SCAN SHIFT' $(SIMCHECK)/scan_bad_swap.log
+	grep -q '^TRACE: .* on no chain' $(SIMCHECK)/scan_bad_swap.log
+	! $(SCAN_SHIFT) --damage gate > $(SIMCHECK)/scan_bad_gate.log 2>&1
+	grep '^damage\|^chain .* shifts\|^chain .* wrong\|^SCAN SHIFT' $(SIMCHECK)/scan_bad_gate.log
+	grep -q '^chain .* bits wrong' $(SIMCHECK)/scan_bad_gate.log
+
+xcheck:
+	scripts/xcheck.sh
+
+# A slicer whose slot pipeline has no reset must leave eq_valid unknown.
+xcheck-bad:
+	! scripts/xcheck.sh --bad > /dev/null
+	grep '^eq_valid\|^XCHECK' $(SIMCHECK)/xcheck/xcheck_bad.log
+	grep -q '^eq_valid unknown' $(SIMCHECK)/xcheck/xcheck_bad.log
+
+# Lane-sum routing and clock arrival at the port registers
+# lane-nets reads 6_final.odb, else 5_route.odb. port-clocks takes any database with a clock tree.
+PHYSCHECK := build/physcheck
+LANE_NETS_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/5_route.odb)
+PORT_CLOCKS_ODB ?= $(RESULTS)/4_cts.odb
+LANE_NETS = openroad -no_init -exit -threads 1 -python scripts/lane_nets.py
+PORT_CLOCKS = openroad -no_init -exit -threads 1 -python scripts/port_clocks.py
+
+.PHONY: lane-nets lane-nets-bad port-clocks port-clocks-bad
+
+lane-nets: $(LANE_NETS_ODB)
+	mkdir -p $(PHYSCHECK)
+	$(LANE_NETS) --odb $(LANE_NETS_ODB) --report $(PHYSCHECK)/lane_nets.tsv
+
+# A lane-sum net rerouted through a 150 um loop must fail.
+lane-nets-bad: $(LANE_NETS_ODB)
+	mkdir -p $(PHYSCHECK)
+	! $(LANE_NETS) --odb $(LANE_NETS_ODB) --report $(PHYSCHECK)/lane_nets_bad.tsv \
+	    --damage tests/cases/lane_nets_damage.json > $(PHYSCHECK)/lane_nets_bad.log 2>&1
+	grep '^damage\|^MISS: lane 5 bit 25\|^LANE NETS' $(PHYSCHECK)/lane_nets_bad.log
+	grep -q '^MISS: lane 5 bit 25 to .* ratio' $(PHYSCHECK)/lane_nets_bad.log
+
+port-clocks: $(PORT_CLOCKS_ODB)
+	$(PORT_CLOCKS) --odb $(PORT_CLOCKS_ODB)
+
+# A decoder-input register clocked through two delay cells must fail, even at the looser 300 ps.
+port-clocks-bad: $(PORT_CLOCKS_ODB)
+	mkdir -p $(PHYSCHECK)
+	! $(PORT_CLOCKS) --odb $(PORT_CLOCKS_ODB) --bound-ps 300 --damage tests/cases/port_clocks_damage.json \
+	    > $(PHYSCHECK)/port_clocks_bad.log 2>&1
+	grep '^damage\|^MISS\|^PORT CLOCKS' $(PHYSCHECK)/port_clocks_bad.log
+	grep -q '^MISS: dec on clk' $(PHYSCHECK)/port_clocks_bad.log
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, so that the fast
+# view keeps the fast clock-to-output.
+VIEWS := build/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_init -exit -threads 4 flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  suffix=$$( [ $$mode = shift ] && echo _shift ); \
+	  MODE=$$mode MODE_SUFFIX=$$suffix RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_init -exit -threads 1 flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gavarnie_ec.gds
