@@ -8,7 +8,11 @@ set_clock_uncertainty -setup 0.215 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the drivers, because the
+# timing model would count the clock port's driver into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # On-chip variation

@@ -157,7 +157,8 @@ Adaptation
 The final decision taken in slot ``n`` is ``f(m)`` with ``m = n - 192``. The block reads ``eq(m)`` from
 the delay memory, forms ``e10``, and applies the update in the pass of slot ``n + 2``. That pass adds
 to each tap the increment of its own update regressor, after using the tap's old value in the sum.
-``step`` and ``ADAPT`` are read at the start of that pass. No update is applied in the pass of slot
+``ADAPT`` is read at the start of that pass, and ``STEP`` one edge earlier, because the increments pass a
+register of their own. No update is applied in the pass of slot
 ``n + 2`` when any of these holds:
 
 * ``ADAPT`` is 0,
@@ -291,11 +292,226 @@ configuration, taps and traffic. After either reset an access in the first cycle
 
 Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover each lane's
 tap ring, its update path and both regressor windows, enabled for the 12 steps of every pass. A second
-gate on each lane covers its lane sum register, loaded at edge 13 of sample passes. The update
-registers sit outside the lanes, one set per group of four lanes: ``step``, the update flag and ``e10``
-times each odd factor. They load at every edge with no step and at the last step of a pass, under a
-gate of their own that opens only when an enabled update is loaded. Each tap's increment is added in
-the step that takes the tap, so no partial update survives the end of a pass.
+gate on each lane covers its lane sum register, loaded at edge 13 of sample passes. The update registers
+sit outside the lanes, one set per group of four lanes, with a gate of their own that opens when an
+enabled update is loaded. Each tap's increment is added in the step that takes the tap, so no partial
+update survives the end of a pass.
+
+Units
+-----
+
+Lane (``ec_lane``)
+~~~~~~~~~~~~~~~~~~
+
+One module serves both kinds of lane through the parameter ``FEEDBACK``. The twelve taps sit in a ring of
+18-bit registers, and both regressor windows are rings of twelve 4-bit entries (valid and code) that turn
+with it, so the tap at the ring head always has its own regressors at the head of the windows. A pass is
+twelve steps at edges 1 to 12, counted by the lane's own step counter, and the ring turns once. Canceller
+lanes visit taps ``q`` = 0 to 11, feedback lanes visit them in reverse, so feedback lane 0 reaches tap 1 at
+step 11 when ``d(n)`` is ready and feedback lane 1 reaches tap 13 at step 11 when ``early13`` is.
+
+In a sample pass each window shifts by one place on the way round. A canceller lane writes back each entry
+as the one its predecessor in the ring held (kept in a carry register) and takes the new entry at step 0,
+from the previous lane's tail or from ``filter_symbol`` and ``update_symbol`` in lane 0. A feedback lane
+takes the entry one place ahead of the head and the new entry at step 11. It keeps its old tap-12 entry
+from step 0 for the next feedback lane. A rotate-only pass writes every entry back unchanged.
+
+At every step the head tap ``w`` is multiplied by the odd factor of its filter regressor as ``w``, ``2w + w``,
+``4w + w`` or ``8w - w``, with a negative factor as the one's complement plus a carry. The two terms and the
+accumulator are reduced in carry-save form, so the head path holds one 26-bit carry-propagate adder. The
+accumulator restarts at step 0, and its sum is loaded into the lane sum register at edge 13 of sample passes.
+The regressors of the next step are decoded one step ahead into small registers (the product controls and a
+one-hot select of the update code), so no window mux or step count lies in front of the adders. Feedback
+lane 1 gets its tap-13 regressor only in step 11, so its tap-13 product is added when the lane sum is
+loaded.
+
+In the same step the tap re-enters the ring updated. The lane selects the increment of its update
+regressor's code from its group register, adds its upper 18 bits to the tap with the lowest bit as
+carry-in, and saturates to 18 bits. The update is complete within the step, so no increment is left over at
+the end of a pass. A missing regressor selects zero. In a rotate-only pass the tap and both window entries
+go back into the ring unchanged. ``pass_sample`` crosses the die from the sequencer, so it only chooses what
+is written back at the ring tail, and never enters the product or the increment.
+
+Each lane has one tap chain stage. A preload word in the lane's stage that carries the lane's index and the
+head's ``q`` replaces the tap as it re-enters the ring, and is passed on as invalid. The lane selected for a
+snapshot puts its head tap with its index and ``q`` into its stage at every step of the pass.
+
+.. list-table:: Clock gates of a lane
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Gate
+     - Registers
+     - Enabled
+   * - pass gate
+     - tap ring, windows, carry and hand-over entries, step counter, accumulator, chain stage
+     - ``pass_start`` or steps 1 to 11
+   * - sum gate
+     - lane sum
+     - edge 13 of a sample pass
+
+Update registers (in ``gavarnie_ec``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The increments of the eight codes are formed once for all lanes as ``{e10 * o(c), 7'b0} >>> step``, 19
+bits each, and a lane's add of the upper 18 bits with the lowest bit as carry gives
+``(e10 * L(x) + R) >> step`` exactly while ``|e10|`` stays below 293. Only the four positive codes are
+shifted. A negative code holds the complement of its partner, with the lowest bit set when the shift drops
+no one bits, which rounds the same way. The shifted values pass a register of their own, because
+``STEP`` fans out over the whole shifter. ``e10`` settles at edge 7 of the slot that closes a window, so
+that register holds the next pass's increments from edge 8 on. Without an enabled update the increments
+are taken as zero and minus one, which add nothing.
+
+Each group of four lanes has its own copy of the increments and the update flag. The copy loads at every
+edge that performs no step and at the last step of a pass, so a pass sees one value throughout, under a
+gate that opens when an enabled update is loaded and once more when updates stop. A core reset clears it.
+
+Adder tree (``ec_tree``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane sums are added in two registered stages. Each group of four neighbouring canceller lanes, and the
+four feedback lanes as the last group, is reduced in carry-save form and added into a 28-bit group register
+at edge 14. The group sums are added the same way into the 31-bit total ``T`` at edge 15, which is edge 3 of
+the next slot at the shortest spacing. ``T`` is cleared by a core reset and changes only after a sample
+pass.
+
+Slicer (``ec_slicer``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accepted sample is registered beside the slicer at edge 3, where it meets ``T``. One subtraction forms
+``S = (1024 r + 512) - T`` and keeps ``S >> 10``, from which the saturation to 14 bits and the decision
+``clamp((S >> 17) + 4, 0, 7)`` are taken. ``eq_sample``, ``eq_decision`` and ``eq_valid`` are registered at
+edge 4, five cycles after the ``rx_valid`` cycle, and ``eq_decision`` is also feedback lane 0's newest
+filter regressor.
+
+Clock gate (``ec_clock_gate``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wrapper of ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable so that scan shift clocks every gated
+register.
+
+Top (``gavarnie_ec``)
+~~~~~~~~~~~~~~~~~~~~~
+
+The top holds the lanes in chain order, canceller lanes 0 to ``CANCEL_LANES - 1`` and then feedback lanes 0
+to 3, with the windows and the tap chain running from each lane to the next. Feedback lane 1 takes
+``early13`` at step 11 when it is valid and ``early_window`` as a replacement of its tap-13 entry at step 0.
+The top also holds the update registers, the two tap memories and every control unit, and ties
+``scan_out`` low until the chains are stitched.
+
+Sequencer
+~~~~~~~~~
+
+``ec_sequencer`` holds the rx_valid edge flop. A strobe is accepted when ``RUN`` is 1 and no pass is
+running, or when the running pass is at its last step, so the flop's Q starts the pass directly. A strobe
+during a sample pass is dropped, counted in ``sigma`` and flagged as ``OVERRUN``. While ``RUN`` is 0 a
+second flop starts rotate-only passes for as long as the tap port asks for them. ``RUN`` is copied into
+the acceptance logic only at edges where a new pass may start, so a ring always turns whole passes.
+
+A slot edge counter restarts at every accepted sample and stops at 15. A decision strobe is judged in
+the cycle after its edge, when the counter holds that edge's number. Edge 6 of each slot closes the
+window of the previous slot, sets ``EARLY_MISSING`` and ``FINAL_MISSING`` where they apply, and hands
+the final decision to ``ec_error``. Early strobes are classed by the counter: 6 to 10 on time, 11 and
+later late, 0 to 5 (the next slot) discarded. ``early13`` and ``early_window`` come straight from the
+window registers. Two sticky flags, set when samples 12 and 192 are accepted, tell whether a window's
+index is 0 or more for early and for final decisions, because the sample count wraps.
+
+The update flag for the next pass is a flop whose input already sees a command being taken or ending at
+the same edge, because the lanes' group registers load it at every edge without a step. The registers
+of the interface specification live here and are served over the handshake from ``ec_ahb``. The request
+synchronizer leaves reset high and the core serves a request only after it has seen the request low, so
+a request raised before the core left reset ends with ERROR on the bus and is never performed.
+
+Transmit history
+~~~~~~~~~~~~~~~~
+
+``ec_history`` writes each transmit symbol as one nibble, using the macro's bit mask, at word
+``(i >> 3) mod 256``. A quiet counter inserts a level-0 symbol at the 20th quiet edge once the first
+strobe has arrived. The lead ``t - sigma`` is kept as a 6-bit count that saturates upward, and it is
+compared at each slot start before that edge's own symbol is counted. A forward correction moves the
+floor, which stays active until ``sigma`` is 2,048 past it. Negative indices need no test of their
+own, because the floor leaves reset at 0.
+
+One and two cycles after the slot start the filter and update words are read, captured in one data
+flop, and the selected nibbles are registered on ``filter_symbol`` and ``update_symbol``, where they
+stay until the next slot start. Symbol writes wait in a queue of two while the reads hold the port.
+
+Error
+~~~~~
+
+``ec_error`` writes ``eq(n)`` at ``n mod 256`` in the cycle after ``eq_valid`` and reads ``eq(n - 192)``
+in the next cycle into a data flop. The window closing at edge 6 of slot ``n + 1`` finds that value
+still in the flop and registers ``e10`` at edge 7, so the update is ready at edge 11 for the pass of slot
+``n + 2``. A two-stage line of the closed windows' final decisions gives ``f(n - 195)`` to feedback
+lane 0 at step 0.
+
+Tap port
+~~~~~~~~
+
+A command owns every pass that starts after the edge at which it was taken, and takes ``C + 6`` of them
+(18 at twelve canceller lanes). A pass that starts at the take edge belongs to no command and may still
+adapt. ``BUSY`` falls at edge 11 of the last owned pass.
+
+A preload reads one word of the preload memory at every step of an owned pass, so the pass count and
+the step count address the memory, and only the ring head position has a counter of its own. The word enters the
+chain head two steps later, tagged with its lane and with the tap that will be at that lane's ring head
+when the word reaches it, so lane ``L`` is presented from step 2 of owned pass ``L`` to step 1 of the
+next. A snapshot selects lane ``C + 3 - p`` in owned pass ``p`` and writes each word that reaches the
+chain tail to word ``12 l + q`` of the snapshot memory, in the cycle after the step edge that brought
+it. The lanes go tail first because a selected lane drops what its upstream neighbour offers, so in
+ascending order each lane's last word would be lost.
+
+AHB slave
+~~~~~~~~~
+
+``ec_ahb`` decodes the address phase into its ``hreadyout`` and ``hresp`` flops. Illegal sizes, unused
+addresses, snapshot writes and ``SAMPLES`` writes get the two-cycle ERROR at once. Preload window
+writes complete without wait states and window reads with two. Register accesses wait for the data
+phase, then raise the request with address, direction and data registers that have no reset. The
+response comes back as a held data word once the synchronized acknowledge is seen.
+
+The core's acknowledge, ready and ``BUSY`` levels each pass an ``ec_sync``. After ``hresetn`` the
+acknowledge synchronizer starts high, so a new request waits until the core has dropped an acknowledge
+left over from before the reset. For three cycles after ``hresetn`` every access that depends on these
+levels waits. A register access gets ERROR while the core's ready level is low, also when it is already
+pending. The preload write and snapshot read windows are blocked while a ``COMMAND`` request is in
+flight or ``BUSY`` is 1.
+
+Wrappers
+~~~~~~~~
+
+``ec_sram_sp`` and ``ec_sram_tp`` instantiate the IHP macros as ``u_macro`` with ``A_DLY`` and
+``B_DLY`` high and BIST off. The two-port wrapper writes whole words. ``ec_sync`` is two flops that
+reset to a parameter value.
+
+Floorplan
+---------
+
+The die is a rectangle at 1.25:1, sized at floorplan from the measured standard-cell area with scan
+flip-flops in, so that the cells fill 46% of the core less the memories and the keep-out. With a core
+margin ``m`` of about 10 um, a die height ``h`` and a keep-out of ``h/4`` on a side, the free area is
+``1.1875 h^2 - 4 m h + 3 m^2`` less the memories. At 715,256 um2 of cells and 291,510 um2 of memories this
+gives a die of 1,583.04 by 1,266.30 um (run r02), and the keep-out is 316.6 um on a side.
+
+.. code-block:: text
+
+   north  [ u_preload 2P, R0 ]      AHB pins      [ u_snapshot 2P, R0 ]
+          C0   C1                          D3  D2
+   west   C2                                    D1      east
+   pins   C3          tree, slicer              D0      pins
+          C4                                    C11
+          C5   C6   C7   C8   C9      C10
+   south  [ u_history 1P, MX ]  scan pins  [ u_delay 1P, MX ]  [ keep-out ]
+
+The memories sit flush with the core edges with their pins facing the logic: the tap memories in the
+northern corners, with the AHB pins between them, and the single-port memories on the south edge, with
+the scan pins between them and the keep-out east of the delay memory. The lanes are left to the placer,
+which puts each lane within about 300 by 150 um and rings them round the tree and slicer in chain
+order, as the sketch shows for run r02.
+
+The power grid has Metal1 rails, Metal5 horizontal straps at a 50.4 um pitch that also cross the
+memories' Metal4 supply pins (every 25.2 um over a memory), and TopMetal1 vertical straps at a 75.6 um
+pitch, which are the block's supply pins. TopMetal2 is left to the top level.
 
 Test
 ----

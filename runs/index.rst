@@ -27,7 +27,7 @@ the placer's routing estimate until a global route exists. Area is the standard-
      -
      -
      - 749,860
-     - :doc:`r01_first_synthesis`
+     - `r01 <r01_first_synthesis.rst>`_
    * - r02
      - ``dd86c86``
      - detailed placement
@@ -37,7 +37,7 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 9.85% of tiles (estimate)
      -
      - 715,256 at floorplan
-     - :doc:`r02_first_placement`
+     - `r02 <r02_first_placement.rst>`_
    * - r03
      - ``dd86c86``
      - clock tree with repair
@@ -47,4 +47,4 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - not routed
      -
      - about 722,000
-     - :doc:`r03_clock_tree_trial`
+     - `r03 <r03_clock_tree_trial.rst>`_
