@@ -145,7 +145,7 @@ lane-nets-bad: $(LANE_NETS_ODB)
 	grep -q '^MISS: lane 5 bit 25 to .* ratio' $(PHYSCHECK)/lane_nets_bad.log
 
 port-clocks: $(PORT_CLOCKS_ODB)
-	$(PORT_CLOCKS) --odb $(PORT_CLOCKS_ODB)
+	$(PORT_CLOCKS) --odb $(PORT_CLOCKS_ODB) --bound-ps 300
 
 # A decoder-input register clocked through two delay cells must fail, even at the looser 300 ps.
 port-clocks-bad: $(PORT_CLOCKS_ODB)
