@@ -29,3 +29,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.reg_request", "u_sequencer.core_ready", "u_sequencer.reg_ack", "u_tap_port.busy"]
+reason = "the four-phase register handshake and the core's ready and busy levels, each into an ec_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_address", "u_ahb.reg_write", "u_ahb.reg_write_data"]
+reason = "held by the fabric from before its request rises until the acknowledge falls; the core takes them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.reg_read_data", "u_sequencer.reg_error"]
+reason = "held by the core from before its acknowledge rises until the request falls; the fabric takes them only behind the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a slave without bursts tells a transfer from IDLE and BUSY by htrans[1] alone"
