@@ -36,7 +36,15 @@ set margin [expr {($margin_x + $margin_y) / 2}]
 set needed [expr {$cell_area / $target_utilization + $macro_area}]
 set quadratic [expr {$aspect_ratio - 1.0 / 16}]
 set die_height [expr {(4 * $margin + sqrt(16 * $margin * $margin - 4 * $quadratic * (3 * $margin * $margin - $needed))) / (2 * $quadratic)}]
-set die_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y}]
+set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+
+# The keep-out's top edge lies a quarter of the die up. With a row count of 2
+# modulo 4 it falls on a row boundary, where the Metal1 blockage would cut the
+# supply rail shared by the rows on both sides, so one row is added then.
+if {$rows % 4 == 2} {
+  incr rows
+}
+set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
 set core_lx $margin_x
 set core_ly $margin_y
