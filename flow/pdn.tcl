@@ -26,7 +26,7 @@ add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Memory grid
 # Metal5 straps cross the memories' upright Metal4 supply pins.
-define_pdn_grid -name memories -macro -voltage_domains CORE -grid_over_boundary \
+define_pdn_grid -name memories -macro -voltage_domains CORE \
   -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 25.2 -offset 10.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}

@@ -48,3 +48,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      -
      - about 722,000
      - `r03 <r03_clock_tree_trial.rst>`_
+   * - r04
+     - ``dd86c86``
+     - route, GDS, sign-off trial
+     - -0.85
+     - -154
+     - -0.038 (fast)
+     - 0 (global route)
+     - 0 router markers, 1 short
+     - about 722,000
+     - `r04 <r04_signoff_trial.rst>`_
