@@ -173,3 +173,18 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	    openroad -no_init -exit -threads 1 flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gavarnie_ec.gds
+
+# Sign-off
+# Every level from the RTL to GDS, the sign-off command, then our own checks.
+# All of them run, and the target fails at the end if any did.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/gavarnie_ec.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory lane-nets || status=1; \
+	$(MAKE) --no-print-directory port-clocks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status

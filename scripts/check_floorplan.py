@@ -4,6 +4,7 @@ Run with: openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py 
 """
 
 import argparse
+import os
 import json
 import re
 import sys
@@ -101,6 +102,43 @@ def check_keepout(block):
             for box in bpin.getBoxes():
                 if box.getTechLayer().getName() in BLOCKED_LAYERS and overlap(box, x0, y0, x1, y1):
                     miss("pin %s lies in the %s" % (bterm.getName(), name))
+
+
+def check_routed_keepout(block):
+    """Signal wires of a routed database on Metal1 to Metal4 in the keep-out."""
+    x0, y0, x1, y1 = keepout_of(block)
+    crossing = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        layer = None
+        last = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer().getName()
+                last = None
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+                here = (point[0], point[1])
+                if last is not None and layer in BLOCKED_LAYERS:
+                    lx, ly = min(last[0], here[0]), min(last[1], here[1])
+                    ux, uy = max(last[0], here[0]), max(last[1], here[1])
+                    if lx < x1 and x0 < ux and ly < y1 and y0 < uy:
+                        miss("%s is routed on %s in the keep-out" % (net.getName(), layer))
+                        crossing += 1
+                        break
+                last = here
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+                layer = via.getTopLayer().getName()
+    print("routed nets on Metal1 to Metal4 in the keep-out: %d" % crossing)
 
 
 def pin_edge(block, bterm):
@@ -319,6 +357,18 @@ def damage(block, path):
             x0, y0, x1, y1 = keepout_of(block)
             inst = next(i for i in block.getInsts() if i.getMaster().isCore())
             inst.setLocation((x0 + x1) // 2, (y0 + y1) // 2)
+        elif edit["kind"] == "wire_into_keepout":
+            if not any(net.getWire() is not None for net in block.getNets()):
+                continue
+            x0, y0, x1, y1 = keepout_of(block)
+            net = odb.dbNet_create(block, "damage_wire")
+            wire = odb.dbWire_create(net)
+            encoder = odb.dbWireEncoder()
+            encoder.begin(wire)
+            encoder.newPath(block.getTech().findLayer(edit["layer"]), "ROUTED")
+            encoder.addPoint((x0 + x1) // 2, (y0 + y1) // 2)
+            encoder.addPoint(x1, (y0 + y1) // 2)
+            encoder.end()
         else:
             raise ValueError("unknown edit %s" % edit["kind"])
 
@@ -351,6 +401,17 @@ def main():
     check_chains(placed)
     with open(args.config) as handle:
         check_layers(placed, handle.read())
+
+    for stage in ("6_final", "5_route"):
+        path = "%s/%s.odb" % (args.results, stage)
+        if os.path.exists(path):
+            _, routed = load(path)
+            if args.damage:
+                damage(routed, args.damage)
+            print("routed database: %s" % stage)
+            check_keepout(routed)
+            check_routed_keepout(routed)
+            break
 
     if misses:
         print("FLOORPLAN CHECK FAIL: %d misses" % len(misses))
