@@ -25,18 +25,37 @@ final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 # Stages
-# Each stage reruns in full when its own inputs or an earlier result change.
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(FLOW_SETTINGS)
+# Each stage reruns when the content of its own inputs or an earlier result
+# changes. A stamp holds the checksums of a stage's inputs and is rewritten only
+# when they differ, so a new date alone redoes nothing.
+STAMPS := $(WORK_HOME)/stamps
+
+define stage_inputs
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) $(FLOW_SETTINGS)))
+$(eval $(call stage_inputs,floorplan,flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl))
+$(eval $(call stage_inputs,place,flow/scan_stitch.tcl flow/place_guard.tcl))
+$(eval $(call stage_inputs,cts,flow/post_cts.tcl flow/reset_tree.tcl))
+
+.PHONY: FORCE
+FORCE:
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	rm -f $(RESULTS)/1_*
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_guard.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
@@ -74,9 +93,9 @@ model-check:
 cases:
 	python3 -m model.gen_cases
 
-# Function sign-off: lock, design, bench and mutants
+# Function sign-off: lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/gavarnie_ec.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/gavarnie_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
 # The function checks and the flow through placement run side by side.

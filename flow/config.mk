@@ -65,6 +65,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export GAVARNIE_SDC = $(SDC_FILE)
+export GAVARNIE_FLOW = $(PROJECT_DIR)/flow
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 

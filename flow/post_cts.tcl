@@ -50,6 +50,12 @@ if {$split_count} {
   detailed_placement
 }
 
+# Reset trees
+source $::env(GAVARNIE_FLOW)/reset_tree.tcl
+if {[size_reset_trees {rst_n hresetn}]} {
+  detailed_placement
+}
+
 # Timing repair
 # Port budgets count from the tree's mean arrival, which exists only now, so
 # the constraints are read again before the repair.
