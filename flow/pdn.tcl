@@ -19,9 +19,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps
 # They stand in a grid of their own because pdngen takes the rails below a
-# parallel Metal5 strap for unconnected channels (PDN-0179).
+# parallel Metal5 strap for unconnected channels (PDN-0179). Their pitch is 13
+# rows and each lies in the middle of a row: a strap over a rail put its
+# TopVia1 cuts onto those of the rail's via stack, which broke TV1.a.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 50.4 -offset 25.2
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 49.14 -offset 24.57
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Memory grid
