@@ -22,6 +22,7 @@ module ec_sequencer (
   output logic [3:0]  early13,
   output logic [3:0]  early_window,
   output logic        upd_next_enable,
+  output logic        upd_next_enable_d,
   output logic [3:0]  upd_next_step,
 
   // tap port
@@ -321,11 +322,12 @@ module ec_sequencer (
       update_enable_q <= 1'b0;
     end else begin
       update_valid_q  <= update_valid_d;
-      update_enable_q <= update_valid_d & adapt_d & ~busy_next;
+      update_enable_q <= upd_next_enable_d;
     end
   end
 
-  assign upd_next_enable = update_enable_q;
+  assign upd_next_enable_d = update_valid_d & adapt_d & ~busy_next;
+  assign upd_next_enable   = update_enable_q;
   assign upd_next_step   = step_q;
 
   // Request synchronizer leaves reset high, so a request raised before the core left reset is never

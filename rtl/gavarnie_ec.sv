@@ -50,6 +50,7 @@ module gavarnie_ec #(
   logic [3:0]  early13;
   logic [3:0]  early_window;
   logic        upd_next_enable;
+  logic        upd_next_enable_d;
   logic [3:0]  upd_next_step;
   logic [9:0]  upd_next_e10;
   logic        pass_step;
@@ -95,6 +96,7 @@ module gavarnie_ec #(
     .early13          (early13),
     .early_window     (early_window),
     .upd_next_enable  (upd_next_enable),
+    .upd_next_enable_d (upd_next_enable_d),
     .upd_next_step    (upd_next_step),
     .pass_step        (pass_step),
     .pass_last        (pass_last),
@@ -278,7 +280,8 @@ module gavarnie_ec #(
   // The shifted increments pass one register of their own before the group registers, because STEP fans
   // out over the whole shifter. e10 settles at edge 7 of the slot that closes a window and STEP changes
   // only on a register write, so the register holds the next pass's increments from edge 8 on, well
-  // before the group registers take them at the last step. The update flag stays direct.
+  // before the group registers take them at the last step. They are masked by the next state of the
+  // update flag, which the flag itself takes at the same edge, so that the flag's own net stays short.
   logic         update_exact;
   logic [75:0]  scaled_next;
   logic [75:0]  scaled_q;
@@ -303,7 +306,7 @@ module gavarnie_ec #(
       scaled_q <= '0;
       exact_q <= 1'b1;
     end else begin
-      scaled_q <= scaled_next;
+      scaled_q <= scaled_next & {76{upd_next_enable_d}};
       exact_q <= update_exact;
     end
   end
@@ -314,7 +317,7 @@ module gavarnie_ec #(
   for (genvar c = 4; c < 8; c++) begin : g_increment
     logic [18:0] scaled;
 
-    assign scaled = scaled_q[19*(c-4) +: 19] & {19{upd_next_enable}};
+    assign scaled = scaled_q[19*(c-4) +: 19];
     assign update_increments[19*c +: 19] = scaled;
     assign update_increments[19*(7-c) +: 19] = {~scaled[18:1], ~scaled[0] | exact_q};
   end
