@@ -66,8 +66,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export GAVARNIE_SDC = $(SDC_FILE)
 export GAVARNIE_FLOW = $(PROJECT_DIR)/flow
-export HOLD_SLACK_MARGIN = 0.03
+# Hold repair keeps 60 ps, because sign-off's extraction reads up to 12%
+# more capacitance than the flow's estimate.
+export HOLD_SLACK_MARGIN = 0.06
 export SETUP_SLACK_MARGIN = 0.0
+
+# Repair margins
+# The preload memory's outputs drive the read mux across the north edge, and
+# sign-off read 89 fF on them against the 64 fF limit where the flow saw less.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -109,6 +109,16 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [with_first_stages [serpentine [dict get $flops hclk] $band_height] $first_stage $followers]
 
+# A first stage whose source the search above missed (behind a buffer, say) is
+# still found by its name in ec_sync, and never left at the end of a chain.
+set chains [lmap chain $chains {
+  set last [lindex $chain end]
+  if {[llength $chain] > 1 && [string match *_sync*stage1* [$last getName]]} {
+    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  }
+  set chain
+}]
+
 # Port buffers
 proc port_buffer {location name} {
   set block [ord::get_db_block]
