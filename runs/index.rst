@@ -58,3 +58,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 0 router markers, 1 short
      - about 722,000
      - `r04 <r04_signoff_trial.rst>`_
+   * - r05
+     - ``60366db`` RTL, ``472115e`` flow
+     - GDS and sign-off
+     - -0.40
+     - -1.72
+     - -0.005 (fast)
+     - 0 (global route)
+     - 0 router markers, 1 short
+     - 870,781
+     - `r05 <r05_first_full_pass.rst>`_
