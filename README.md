@@ -7,35 +7,44 @@ repeater's own transmitted symbols (twelve canceller lanes of twelve taps behind
 adapts every tap by LMS against the trellis decoder's decisions. It is one flat block with four SRAM
 macros on IHP SG13G2, clocked at 140 MHz, with an AHB-Lite port on a 50 MHz fabric clock.
 
-![Placement of run r02](runs/r02_place.png)
+![Layout of run r05](runs/r05_layout.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst). Runs are listed in [runs/index.rst](runs/index.rst).
+[doc/design_review.rst](doc/design_review.rst), verification in
+[doc/verification.rst](doc/verification.rst) and the integration notes in
+[doc/integration.rst](doc/integration.rst). Runs are listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
 The design is not signed off. The RTL, reference model, testbench and constraints are complete at
-full size, and the flow has run through clock-tree synthesis. Routing, the GDS and the sign-off run of
-every check are open.
+full size, and run r05 took the design from synthesis to GDS and through the sign-off command. Its
+misses stand in [signoff/pending](signoff/pending): 9 setup endpoints at -0.40 ns, 2 hold endpoints at
+-5 ps, the capacitance on 16 outputs of the preload memory, one Metal5 short and one scan chain that
+ends on a synchronizer's first stage. Each has a fix committed after r05 that has not been rerun yet,
+and the RTL is not frozen until it has. The figures below are from r05 (RTL `60366db`, flow `472115e`)
+unless a row says otherwise.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 140 MHz (7.142 ns), WNS >= 0 | -0.76 ns after the clock tree and repair | r03, `dd86c86` |
-| Hold, slow and fast corners | >= 0 | met after the clock tree (placement parasitics) | r03, `dd86c86` |
-| Sample interval | 12 cycles | 12 cycles (bench figure) | signoff bench, `ebeb5dd` |
-| Decision latency | at most 5 cycles | 5 cycles (bench figure) | signoff bench, `ebeb5dd` |
-| Size | about 33,000 cells | 40,963 at 16 lanes, so 12 lanes (about 33,300) | r01, `46ef341` |
-| Outline | 1.25:1 at 46% | 1583.04 x 1266.30 um, 45.89% | r02, `dd86c86` |
-| Keep-out | southeast, 1/4 of the height | 316.6 um square, no cells, Metal1-4 blocked | r02, `dd86c86` |
-| Scan | 8 chains | 7 on clk (1,052 or 1,053 flops), 1 on hclk (77) | r02, `dd86c86` |
-| Static IR drop | within 3% per rail | not run | |
-| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | not routed | |
-| DRC, LVS | clean | not run | |
+| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | -0.401 ns, 9 of 16,341 endpoints | r05 |
+| Fabric clock, setup | 20 ns, slack >= 0 | met | r05 |
+| Hold, fast corner | slack >= 0 | -0.005 ns, 2 endpoints (slow corner +0.083 ns) | r05 |
+| Reset recovery and removal | slack >= 0 | +0.100 ns and +0.697 ns | r05 |
+| Sample interval | 12 cycles | 12 cycles (bench figure) | bench, `adc6110` |
+| Decision latency | at most 5 cycles | 5 cycles (bench figure) | bench, `adc6110` |
+| Size | about 33,000 cells | 32,250 cells, buffers and ties aside | r05 |
+| Outline | 1.25:1 at 46% | 1611.36 x 1288.98 um, 45.68% at floorplan | r05 |
+| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r05 |
+| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r05 |
+| Static IR drop | within 3% per rail | 0.138% (VDD), 0.149% (VSS) at 119.4 mW | r05 |
+| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.15 of 207 such connections | r05 |
+| Routing | no marker, no open, no short | 0 markers, 0 opens, 1 short | r05 |
+| DRC, LVS | clean | see run r05 | r05 |
 
-Bench, coverage and mutants: every bench run passes, coverage reaches the 90% line and branch
-targets, and the mutation check catches 29 of 30 mutants and 18 of 20 in control logic. The three
-survivors change no output at the ports; they are listed in
+Bench, coverage and mutants pass on the current RTL: every bench run passes, coverage reaches the 90%
+line and branch targets, and the mutation check catches 29 of 30 mutants over all modules and 18 of 20
+in control logic. The survivors change no output at the ports and are explained in
 [doc/verification.rst](doc/verification.rst).
 
 ## Tools
@@ -49,9 +58,12 @@ library only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, `signoff` lock, design, bench and mutants, and beside them the flow through placement with `signoff --early` and the floorplan check |
+| `make ci` | the test command: model self-test and case check, `signoff` lock, design, bench, coverage and mutants, and beside them the flow through placement with `signoff --early` and the floorplan check |
 | `make cases` | writes the bench cases in `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, in `build/flow` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed and routed design to the floorplan and scan targets |
+| `make lane-nets`, `port-clocks`, `scan-shift`, `xcheck` | our own checks: lane-to-tree routed length, clock arrival at the port registers, the scan shift through every chain, a four-state run after reset; each has a `-bad` target that must fail |
+| `make views` | the hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode, timing reports |
+| `make signoff` | every stage from the RTL to GDS, then the sign-off command and all our own checks |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
