@@ -61,8 +61,9 @@ def is_register(design, master):
     return master.isBlock() or design.isSequential(master)
 
 
-def reached_from(design, bterm):
-    """Register pins that an input port reaches before any other register."""
+def registers_at(design, bterm, forward):
+    """Register pins next to a port: those that an input reaches before any other register (forward),
+    or those whose output reaches an output port without another register (backward)."""
     found = set()
     seen = set()
     nets = [bterm.getNet()]
@@ -72,34 +73,14 @@ def reached_from(design, bterm):
             continue
         seen.add(net.getId())
         for iterm in net.getITerms():
-            if not iterm.isInputSignal():
+            if (iterm.isInputSignal() if forward else iterm.isOutputSignal()) is False:
                 continue
             master = iterm.getInst().getMaster()
             if is_register(design, master):
                 found.add(iterm)
             elif not CLOCK_GATES.match(master.getName()):
-                nets += [pin.getNet() for pin in iterm.getInst().getITerms() if pin.isOutputSignal()]
-    return found
-
-
-def driving(design, bterm):
-    """Register pins whose output reaches an output port without another register."""
-    found = set()
-    seen = set()
-    nets = [bterm.getNet()]
-    while nets:
-        net = nets.pop()
-        if net is None or net.getId() in seen:
-            continue
-        seen.add(net.getId())
-        for iterm in net.getITerms():
-            if not iterm.isOutputSignal():
-                continue
-            master = iterm.getInst().getMaster()
-            if is_register(design, master):
-                found.add(iterm)
-            elif not CLOCK_GATES.match(master.getName()):
-                nets += [pin.getNet() for pin in iterm.getInst().getITerms() if pin.isInputSignal()]
+                nets += [pin.getNet() for pin in iterm.getInst().getITerms()
+                         if (pin.isOutputSignal() if forward else pin.isInputSignal())]
     return found
 
 
@@ -118,7 +99,7 @@ def clock_pin(arrivals, iterm):
 def delay_clock(design, block, edit):
     """Puts a chain of delay cells in front of the clock pin of a register that a port reaches."""
     bterm = block.findBTerm(edit["port"])
-    flops = sorted((iterm.getInst() for iterm in reached_from(design, bterm)
+    flops = sorted((iterm.getInst() for iterm in registers_at(design, bterm, True)
                     if not iterm.getInst().getMaster().isBlock()), key=lambda inst: inst.getName())
     inst = flops[0]
     master = design.getDb().findMaster(edit["master"])
@@ -208,9 +189,9 @@ def main():
         ports = {}
         for bterm in block.getBTerms():
             if inputs and bterm.getIoType() == "INPUT" and re.match(inputs, bterm.getName()):
-                pins = reached_from(design, bterm)
+                pins = registers_at(design, bterm, True)
             elif outputs and bterm.getIoType() == "OUTPUT" and re.match(outputs, bterm.getName()):
-                pins = driving(design, bterm)
+                pins = registers_at(design, bterm, False)
             else:
                 continue
             if not pins:
