@@ -16,6 +16,7 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 # Parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $views/gavarnie_ec_$corner.spef
+read_spef $views/gavarnie_ec_$corner.spef
 
 # Functional constraints, without port drivers
 set ::clock_tree_built 1
