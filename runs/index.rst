@@ -68,3 +68,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 0 router markers, 1 short
      - 870,781
      - `r05 <r05_first_full_pass.rst>`_
+   * - r06
+     - ``a7b1fd5``
+     - global route (detailed routing not finished)
+     - +0.001 (flow estimate)
+     - 0
+     - met with 60 ps (flow estimate)
+     - 0
+     - not routed
+     - about 870,000
+     - `r06 <r06_rerun_with_fixes.rst>`_
