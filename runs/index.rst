@@ -69,7 +69,7 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 870,781
      - `r05 <r05_first_full_pass.rst>`_
    * - r06
-     - ``a7b1fd5``
+     - ``ae7d1d2``
      - global route (detailed routing not finished)
      - +0.001 (flow estimate)
      - 0

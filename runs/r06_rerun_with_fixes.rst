@@ -1,7 +1,7 @@
 r06: rerun with the fixes of r05 (in progress)
 ==============================================
 
-The RTL and flow of commit ``a7b1fd5`` (the increment mask before its register, reset trees sized after
+The RTL and flow of commit ``ae7d1d2`` (the increment mask before its register, reset trees sized after
 the clock tree, synchronizer first stages kept off chain ends, repair margins, Metal5 straps in the
 middle of a row) were started from synthesis in a work folder of their own. At the time of this record
 the run had passed global routing and was in detailed routing, so only the figures up to global route
