@@ -34,6 +34,13 @@ Sign-off, from ``signoff run signoff/gavarnie_ec.toml --only ...``::
 
 The goals check errs in this run only because the bench, which gives its figures, was left out.
 
+DRC and LVS on the GDS, in a run of their own (DRC took 51 minutes)::
+
+    FAIL  drc          fail rule/TV1.a: 524 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (1256.22, 994.14) ...
+                       pass gds/wires, gds/cells, deck (862 KLayout rules)
+    FAIL  lvs          fail shorts: 1 shorts: VDD [...] with VSS [...]
+                       pass top/gavarnie_ec: compared 112372 instances, 41704 nets and 152 ports
+
 Our own checks on the same database: the floorplan check passes (45.68% at floorplan, 47.69% after
 placement, chains of 1,138 or 1,139 flops on ``clk`` and 77 on ``hclk``, nothing routed on Metal1 to
 Metal4 in the keep-out). The lane-to-tree check passes: 818 connections, 207 over 100 um, the worst of

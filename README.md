@@ -20,8 +20,8 @@ The design is specified in [doc/specification.rst](doc/specification.rst) and
 The design is not signed off. The RTL, reference model, testbench and constraints are complete at
 full size, and run r05 took the design from synthesis to GDS and through the sign-off command. Its
 misses stand in [signoff/pending](signoff/pending): 9 setup endpoints at -0.40 ns, 2 hold endpoints at
--5 ps, the capacitance on 16 outputs of the preload memory, one Metal5 short and one scan chain that
-ends on a synchronizer's first stage. Each has a fix committed after r05 that has not been rerun yet,
+-5 ps, the capacitance on 16 outputs of the preload memory, one Metal5 short (also LVS's one short),
+524 TV1.a DRC markers and one scan chain that ends on a synchronizer's first stage. Each has a fix committed after r05 that has not been rerun yet,
 and the RTL is not frozen until it has. The figures below are from r05 (RTL `60366db`, flow `472115e`)
 unless a row says otherwise.
 
@@ -40,7 +40,8 @@ unless a row says otherwise.
 | Static IR drop | within 3% per rail | 0.138% (VDD), 0.149% (VSS) at 119.4 mW | r05 |
 | Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.15 of 207 such connections | r05 |
 | Routing | no marker, no open, no short | 0 markers, 0 opens, 1 short | r05 |
-| DRC, LVS | clean | see run r05 | r05 |
+| DRC | clean | 524 TV1.a markers (Metal5 straps over rails), every other rule clean | r05 |
+| LVS | clean | 1 short (the same Metal5 strap), every other item clean | r05 |
 
 Bench, coverage and mutants pass on the current RTL: every bench run passes, coverage reaches the 90%
 line and branch targets, and the mutation check catches 29 of 30 mutants over all modules and 18 of 20
