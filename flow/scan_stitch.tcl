@@ -52,17 +52,24 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
+# Whether a flop takes its D from a flop of the other clock. The first stage of
+# an ec_sync counts by its name too, because a buffer may stand in front of it.
+proc crosses_domains {inst root scan_masters} {
+  if {[string match *_sync*stage1* [$inst getName]]} { return 1 }
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL"} { return 0 }
+  set source [driver_of $d_net]
+  if {$source eq "NULL" || [[[$source getInst] getMaster] getName] ni $scan_masters} { return 0 }
+  return [expr {[clock_root [[[$source getInst] findITerm CLK] getNet]] ne $root}]
+}
+
 # Synchronizer first stages: fed by a flop of the other clock, driving only
 # the second stage's D. Each rides in front of its second stage, so no chain
 # ends on it and its output gains no other load.
 set first_stage {}
 foreach root {clk hclk} {
   foreach inst [dict get $flops $root] {
-    set d_net [[$inst findITerm D] getNet]
-    if {$d_net eq "NULL"} continue
-    set source [driver_of $d_net]
-    if {$source eq "NULL" || [[[$source getInst] getMaster] getName] ni $scan_masters} continue
-    if {[clock_root [[[$source getInst] findITerm CLK] getNet]] eq $root} continue
+    if {![crosses_domains $inst $root $scan_masters]} continue
     set loads {}
     foreach iterm [[output_net $inst] getITerms] {
       if {![$iterm isOutputSignal]} { lappend loads $iterm }
@@ -108,16 +115,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set start $end
 }
 lappend chains [with_first_stages [serpentine [dict get $flops hclk] $band_height] $first_stage $followers]
-
-# A first stage whose source the search above missed (behind a buffer, say) is
-# still found by its name in ec_sync, and never left at the end of a chain.
-set chains [lmap chain $chains {
-  set last [lindex $chain end]
-  if {[llength $chain] > 1 && [string match *_sync*stage1* [$last getName]]} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
-  }
-  set chain
-}]
 
 # Port buffers
 proc port_buffer {location name} {
