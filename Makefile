@@ -75,7 +75,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS)
 
 # The check must fail on a floorplan with misplaced pins, a flipped macro and a
-# cell in the keep-out.
+# cell in the keep-out, and on a routed database with a wire in the keep-out.
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	! openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS) \
 	    --damage tests/cases/floorplan_damage.json
@@ -105,10 +105,7 @@ ci:
 ci-function: model-check function
 
 ci-layout: $(RESULTS)/3_place.odb
-	signoff run signoff/gavarnie_ec.toml --early $(RESULTS)/3_place.odb
-	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS)
-	! openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py --results $(RESULTS) \
-	    --damage tests/cases/floorplan_damage.json
+	$(MAKE) --no-print-directory -j1 signoff-early check-floorplan check-floorplan-bad
 
 # Scan shift and four-state checks
 # scan-shift traces the chains of NETLIST (by default the final netlist, else one written from the
