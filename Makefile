@@ -33,8 +33,8 @@ STAMPS := $(WORK_HOME)/stamps
 define stage_inputs
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha1sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 $(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) $(FLOW_SETTINGS)))
@@ -191,16 +191,30 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gavarnie_ec.gds
 
 # Sign-off
-# Every level from the RTL to GDS, the sign-off command, then our own checks.
-# All of them run, and the target fails at the end if any did.
-.PHONY: signoff
+# Every level from the RTL to GDS by the sign-off command, and our own checks
+# beside it, each with its log in build/make-signoff. All of them run, and the
+# target fails at the end if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/make-signoff
+SIGNOFF_PARTS := signoff-run check-floorplan lane-nets port-clocks scan-shift xcheck views
+
+.PHONY: signoff signoff-run
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	for part in $(SIGNOFF_PARTS); do \
+	  ( $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$part.rc ) & \
+	done; \
+	wait; \
 	status=0; \
-	signoff run signoff/gavarnie_ec.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory lane-nets || status=1; \
-	$(MAKE) --no-print-directory port-clocks || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	  rc=$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null || echo missing); \
+	  echo "$$part: exit $$rc, log $(SIGNOFF_LOGS)/$$part.log"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done; \
+	grep '^SIGNOFF' $(SIGNOFF_LOGS)/signoff-run.log || status=1; \
 	exit $$status
+
+signoff-run: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	signoff run signoff/gavarnie_ec.toml $(SIGNOFF_ARGS)

@@ -22,30 +22,24 @@ foreach inst [$block getInsts] {
 }
 
 # Die size
-# The core is inset by whole sites and rows, so that cells sit on the tracks.
-set target_utilization 0.46
-set aspect_ratio 1.25
+# The outline is fixed since the RTL freeze: the chip floorplans around a
+# 1,611.36 x 1,288.98 um die, 1.25:1. It is the outline that the first full
+# pass derived from 46% starting utilization, with 335 rows; the row count is
+# 3 modulo 4, so the keep-out's top edge stays off a row boundary. The core is
+# inset by whole sites and rows, so that cells sit on the tracks.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-
-# Free area = core - memories - keep-out = cells / 0.46, with a core of (1.25 h - 2 m) x (h - 2 m)
-# and a keep-out of (h/4 - m)^2 inside it, which gives 1.1875 h^2 - 4 m h + 3 m^2 = cells / 0.46 + memories.
-set margin [expr {($margin_x + $margin_y) / 2}]
-set needed [expr {$cell_area / $target_utilization + $macro_area}]
-set quadratic [expr {$aspect_ratio - 1.0 / 16}]
-set die_height [expr {(4 * $margin + sqrt(16 * $margin * $margin - 4 * $quadratic * (3 * $margin * $margin - $needed))) / (2 * $quadratic)}]
+set die_width 1611.36
+set die_height 1288.98
 set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-
-# The keep-out's top edge lies a quarter of the die up. With a row count of 2
-# modulo 4 it falls on a row boundary, where the Metal1 blockage would cut the
-# supply rail shared by the rows on both sides, so one row is added then.
-if {$rows % 4 == 2} {
-  incr rows
+if {abs($rows * $row_height + 2 * $margin_y - $die_height) > 1e-6 || $rows % 4 == 2} {
+  utl::error FLW 909 "The die height does not give whole rows with the keep-out's top edge off a row boundary"
 }
-set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+if {abs($die_width / $site_width - round($die_width / $site_width)) > 1e-6} {
+  utl::error FLW 910 "The die width is not a whole number of sites"
+}
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$die_width - $margin_x}]
@@ -55,8 +49,12 @@ set core_uy [expr {$die_height - $margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
-puts [format "Floorplan: die %.2f x %.2f um, cells %.0f um2, memories %.0f um2" \
-  $die_width $die_height $cell_area $macro_area]
+# Starting utilization: cells over the core less memories and keep-out
+set keepout_side [expr {$die_height / 4}]
+set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $macro_area \
+  - ($keepout_side - $margin_x) * ($keepout_side - $margin_y)}]
+puts [format "Floorplan: die %.2f x %.2f um, cells %.0f um2, memories %.0f um2, starting utilization %.2f%%" \
+  $die_width $die_height $cell_area $macro_area [expr {100.0 * $cell_area / $free_area}]]
 
 # Memories
 set halo 20.0

@@ -13,6 +13,8 @@ import odb
 
 TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.5
+# The outline fixed at the RTL freeze, in um
+OUTLINE = (1611.36, 1288.98)
 NORTH_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SOUTH_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
@@ -393,6 +395,8 @@ def main():
     print("die %.2f x %.2f um, ratio %.3f" % (microns(placed, die.dx()), microns(placed, die.dy()), die.dx() / die.dy()))
     if abs(die.dx() / die.dy() - 1.25) > 0.01:
         miss("die ratio is %.3f, not 1.25" % (die.dx() / die.dy()))
+    if (round(microns(placed, die.dx()), 3), round(microns(placed, die.dy()), 3)) != OUTLINE:
+        miss("die is not the fixed outline of %.2f x %.2f um" % OUTLINE)
     print("utilization after placement: %.2f%%" % utilization(placed))
 
     macros = check_macros(placed)
