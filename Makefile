@@ -13,14 +13,15 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl
 
-.PHONY: synth floorplan place cts route final gds signoff-early check-floorplan check-floorplan-bad clean-flow \
+.PHONY: synth floorplan place cts route eco final gds signoff-early check-floorplan check-floorplan-bad clean-flow \
         ci ci-function ci-layout model-check cases function
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -38,9 +39,10 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) $(FLOW_SETTINGS)))
-$(eval $(call stage_inputs,floorplan,flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl))
-$(eval $(call stage_inputs,place,flow/scan_stitch.tcl flow/place_guard.tcl))
+$(eval $(call stage_inputs,floorplan,flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/set_rc.tcl))
+$(eval $(call stage_inputs,place,flow/global_place.tcl flow/scan_stitch.tcl flow/memory_buffers.tcl flow/place_guard.tcl))
 $(eval $(call stage_inputs,cts,flow/post_cts.tcl flow/reset_tree.tcl))
+$(eval $(call stage_inputs,eco,flow/eco.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -58,8 +60,15 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+# The flow's routed database goes on to the timing ECO, which writes 5_route.odb.
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
+	rm -f $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final

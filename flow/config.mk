@@ -42,6 +42,7 @@ export CORE_ASPECT_RATIO = 0.8
 export CORE_MARGIN = 10
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 20 20
@@ -49,11 +50,12 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-# Placement is wire-driven: the scan chains are stitched only after it.
+# Placement is wire-driven: the scan chains are stitched and the memory
+# outputs buffered only after it.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_guard.tcl
 
 # Clock tree
@@ -66,16 +68,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export GAVARNIE_SDC = $(SDC_FILE)
 export GAVARNIE_FLOW = $(PROJECT_DIR)/flow
-# Hold repair keeps 60 ps, because sign-off's extraction reads up to 12%
-# more capacitance than the flow's estimate.
-export HOLD_SLACK_MARGIN = 0.06
-export SETUP_SLACK_MARGIN = 0.0
 
 # Repair margins
-# The preload memory's outputs drive the read mux across the north edge, and
-# sign-off read 89 fF on them against the 64 fF limit where the flow saw less.
-export CAP_MARGIN = 30
-export SLEW_MARGIN = 20
+# The estimates are scaled by corner as sign-off extracts (set_rc.tcl), and
+# the ECO after routing repairs against extracted parasitics. Setup keeps
+# 100 ps at global route for the spread between estimate and extraction on
+# slow, heavily loaded nets, and hold keeps 30 ps.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.03
+
+# Timing ECO on the routed database
+export ECO_SETUP_MARGIN = 0.03
+export ECO_HOLD_MARGIN = 0.02
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,100 @@
+# Timing ECO on the routed database, against extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(GAVARNIE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics by corner
+# The extraction is nominal. Each corner's copy scales its capacitance unit as
+# sign-off does (12% up at the slow corner, down at the fast one).
+proc read_extracted {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/$stem.spef
+  write_spef $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/${stem}_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc report_slacks {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set setup_tns [sta::total_negative_slack_cmd max]
+  set hold_tns [sta::total_negative_slack_cmd min]
+  puts [format "ECO %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label $setup $setup_tns $hold $hold_tns]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+read_extracted 5_4_eco_before
+report_slacks before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Pins and places of each net
+# A net whose instances, pins or cell positions change gets its wiring
+# removed, so that the incremental routers connect it again.
+proc net_signature {net} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  return [lsort $parts]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 930 "ECO touched $touched nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Routing and fill
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Slack as routed
+read_extracted 5_4_eco_after
+report_slacks after
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
