@@ -11,7 +11,6 @@ export TMPDIR := /tmp
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl
 
 .PHONY: synth floorplan place cts route eco final gds signoff-early check-floorplan check-floorplan-bad clean-flow \
         ci ci-function ci-layout model-check cases function
@@ -38,11 +37,14 @@ $(STAMPS)/$(1).sha: FORCE
 	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
-$(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) $(FLOW_SETTINGS)))
-$(eval $(call stage_inputs,floorplan,flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/set_rc.tcl))
-$(eval $(call stage_inputs,place,flow/global_place.tcl flow/scan_stitch.tcl flow/memory_buffers.tcl flow/place_guard.tcl))
-$(eval $(call stage_inputs,cts,flow/post_cts.tcl flow/reset_tree.tcl))
-$(eval $(call stage_inputs,eco,flow/eco.tcl))
+$(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) flow/config.mk))
+$(eval $(call stage_inputs,floorplan,flow/floorplan.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl \
+  flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl))
+$(eval $(call stage_inputs,place,flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/memory_buffers.tcl \
+  flow/place_guard.tcl))
+$(eval $(call stage_inputs,cts,flow/cts.mk flow/post_cts.tcl flow/reset_tree.tcl))
+$(eval $(call stage_inputs,route,flow/route.mk))
+$(eval $(call stage_inputs,eco,flow/eco.mk flow/eco.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -61,7 +63,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 # The flow's routed database goes on to the timing ECO, which writes 5_route.odb.
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 	rm -f $(RESULTS)/5_route.odb
 

@@ -23,10 +23,10 @@ proc read_extracted {stem} {
 }
 
 proc report_slacks {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set setup_tns [sta::total_negative_slack_cmd max]
-  set hold_tns [sta::total_negative_slack_cmd min]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+  set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e9}]
   puts [format "ECO %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label $setup $setup_tns $hold $hold_tns]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -1,7 +1,8 @@
-# Hand-off views of gavarnie_ec for one corner, in a session of its own
-# Run with CORNER (slow, typ or fast), RESULTS and VIEWS set.
+# Hand-off views of gavarnie_ec for one corner and one mode, in a session of its own
+# Run with CORNER (slow, typ or fast), MODE (func or shift), RESULTS and VIEWS set.
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set views $::env(VIEWS)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -14,30 +15,44 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 }
 
 # Parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $views/gavarnie_ec_$corner.spef
+# The extraction is nominal and runs once, in the slow functional session,
+# which must come first. Each corner's copy scales the capacitance unit as
+# sign-off does (12% up at the slow corner, down at the fast one).
+if {$corner eq "slow" && $mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $views/gavarnie_ec_typ.spef
+  foreach {scaled scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $views/gavarnie_ec_typ.spef > $views/gavarnie_ec_$scaled.spef
+    exec grep -q "^\\*C_UNIT $scale PF\$" $views/gavarnie_ec_$scaled.spef
+  }
+}
 read_spef $views/gavarnie_ec_$corner.spef
 
-# Functional constraints, without port drivers
+# Constraints of the mode as sign-off reads them, without port drivers
 set ::clock_tree_built 1
 set ::writing_views 1
-read_sdc constraints/gavarnie_ec.sdc
+set ::env(SIGNOFF_MODE) $mode
+read_sdc constraints/gavarnie_ec[dict get {func "" shift _shift} $mode].sdc
 set_propagated_clock [all_clocks]
 
 # Reports
-report_checks -path_delay max -group_path_count 5 -format end > $views/timing_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $views/timing_${corner}_hold.rpt
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $views/timing_${corner}_setup.rpt
-report_worst_slack -max >> $views/timing_${corner}_setup.rpt
-report_worst_slack -min >> $views/timing_${corner}_hold.rpt
+set report $views/timing_${mode}_$corner
+report_checks -path_delay max -group_path_count 5 -format end > ${report}_setup.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} >> ${report}_setup.rpt
+report_worst_slack -max -digits 4 >> ${report}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > ${report}_hold.rpt
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} >> ${report}_hold.rpt
+report_worst_slack -min -digits 4 >> ${report}_hold.rpt
 
-# Timing model
+# Timing model of the functional mode
 # write_timing_model counts the source latency into the model, so it is set to zero.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gavarnie_ec_$corner $views/gavarnie_ec_$corner.lib
+if {$mode eq "func"} {
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name gavarnie_ec_$corner $views/gavarnie_ec_$corner.lib
+}
 
-# Corner-free views, from the slow session only
-if {$corner eq "slow"} {
+# Corner-free views, from the slow functional session only
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/gavarnie_ec.lef
   write_verilog $views/gavarnie_ec.v
 }
