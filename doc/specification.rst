@@ -487,17 +487,21 @@ reset to a parameter value.
 Floorplan
 ---------
 
-The die is a rectangle at 1.25:1, sized at floorplan from the measured standard-cell area with scan
-flip-flops in, so that the cells fill 46% of the core less the memories and the keep-out. With a core
-margin ``m`` of about 10 um, a die height ``h`` and a keep-out of ``h/4`` on a side, the free area is
-``1.1875 h^2 - 4 m h + 3 m^2`` less the memories. At 715,256 um2 of cells and 291,510 um2 of memories this
-gives a die of 1,583.04 by 1,266.30 um (run r02), and the keep-out is 316.6 um on a side.
+The outline is fixed at 1,611.36 by 1,288.98 um (1.25:1, 2.077 mm2), and the chip floorplans around
+it. It was derived once, in the first full pass, from the standard-cell area with scan flip-flops in,
+so that the cells fill 46% of the core less the memories and the keep-out. With a core margin ``m`` of
+about 10 um, a die height ``h`` and a keep-out of ``h/4`` on a side, the free area is
+``1.1875 h^2 - 4 m h + 3 m^2`` less the memories. The core holds 335 rows, one more than that
+derivation gives, because with a row count of 2 modulo 4 the keep-out's top edge would fall on a row
+boundary and cut the rail that two rows share. The keep-out is 322.2 um on a side. ``floorplan.tcl``
+reports the starting utilization that each netlist gives in this outline: at the RTL freeze the
+netlist holds 741,832 um2 of cells against 291,510 um2 of memories, which is 45.61%.
 
 .. code-block:: text
 
    north  [ u_preload 2P, R0 ]      AHB pins      [ u_snapshot 2P, R0 ]
           C0   C1                          D3  D2
-   west   C2                                    D1      east
+   west   C2        update registers            D1      east
    pins   C3          tree, slicer              D0      pins
           C4                                    C11
           C5   C6   C7   C8   C9      C10
@@ -505,13 +509,46 @@ gives a die of 1,583.04 by 1,266.30 um (run r02), and the keep-out is 316.6 um o
 
 The memories sit flush with the core edges with their pins facing the logic: the tap memories in the
 northern corners, with the AHB pins between them, and the single-port memories on the south edge, with
-the scan pins between them and the keep-out east of the delay memory. The lanes are left to the placer,
-which puts each lane within about 300 by 150 um and rings them round the tree and slicer in chain
-order, as the sketch shows for run r02.
+the scan pins between them and the keep-out east of the delay memory. Each memory output drives one
+buffer placed just outside the memory's halo, so the read data's fanout never loads the memory pin.
 
-The power grid has Metal1 rails, Metal5 horizontal straps at a 50.4 um pitch that also cross the
-memories' Metal4 supply pins (every 25.2 um over a memory), and TopMetal1 vertical straps at a 75.6 um
-pitch, which are the block's supply pins. TopMetal2 is left to the top level.
+The lanes are left to the wire-driven placer, and the placement picture by unit (run r07) shows that
+it follows the data flow. Each lane forms one compact region, about 250 by 150 um with 80% of its cells
+within 155 to 275 um of its centre, and the canceller lanes ring the middle in chain order: lanes 0 to 3
+down the west side, 4 to 7 along the south, 8 to 11 in the south-east and east. The feedback lanes lie
+in horizontal bands in the north-east quadrant, lane 15 under the snapshot memory and the nearest-tap
+lane 12 lowest, bordering the middle. The slicer is a compact strip at the centre of the die, and the
+tree's group adders spread along the lane borders around it, so each lane's partial sum travels to its
+nearest group adder. The update registers sit in the middle, between the tree and the lanes that they
+broadcast to.
+
+The feedback lanes' centres are 400 to 620 um from the slicer. This is the one-slot decision loop, but
+every register-to-register step on it is a single-cycle path with over 1 ns of slack in run r07, so the
+placement is left unguided. Timing-driven global placement is not used, because the scan chains are
+stitched only after global placement.
+
+The power grid has Metal1 rails and Metal5 horizontal straps at a pitch of 13 rows (49.14 um), each in
+the middle of a row so that no strap lies on a rail's via stack. Over the memories, a separate Metal5 grid
+at a 25.2 um pitch crosses their Metal4 supply pins. TopMetal1 vertical straps at a 75.6 um pitch are
+the block's supply pins. TopMetal2 is left to the top level.
+
+Timing closure
+--------------
+
+Sign-off extracts the routed layout with the kit's OpenRCX rules and times the slow corner with 12% more
+capacitance than nominal and the fast corner with 12% less. It also counts the technology LEF's via
+resistance (20 ohm a cut on Via1 to Via4), where the platform's estimate uses 2 ohm. On the first full
+pass (run r05) the flow's own final extraction, nominal, read every one of the 100 worst setup endpoints
+0.14 to 0.56 ns better than sign-off (0.21 ns on average), and the flow's global-route estimate was off
+by -0.76 to +0.16 ns on them. The worst gaps were on slow nets of over 1.5 ns slew, where a small
+capacitance error moves the delay most.
+
+Two measures follow. The flow's estimates are scaled by corner as sign-off extracts and use the LEF's
+via resistance (``flow/set_rc.tcl``). Repair before routing keeps 100 ps of setup margin and 30 ps of
+hold margin for the spread between estimate and extraction. After detailed routing, the ECO stage
+(``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
+setup and hold misses against those parasitics with 30 ps and 20 ps of margin. On run r05's routed
+database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
 
 Test
 ----

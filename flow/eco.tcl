@@ -36,24 +36,6 @@ report_slacks before
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Pins and places of each net
-# A net whose instances, pins or cell positions change gets its wiring
-# removed, so that the incremental routers connect it again.
-proc net_signature {net} {
-  set parts {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
-  }
-  return [lsort $parts]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
-}
-
 # Repair
 remove_fillers
 global_route -start_incremental
@@ -66,27 +48,26 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 930 "ECO touched $touched nets"
+# Routing
+# The router cannot finish part of a routed database here: it stops on
+# reading back its own off-track jogs at memory and block pins (DRT-1010), and
+# with those nets cleared it routed every net again over the old wires. So
+# every signal wire is removed, and the nets are routed again from their
+# guides, which the incremental global route has renewed for the repaired nets.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Routing and fill
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

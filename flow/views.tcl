@@ -45,9 +45,14 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} >> $
 report_worst_slack -min -digits 4 >> ${report}_hold.rpt
 
 # Timing model of the functional mode
-# write_timing_model counts the source latency into the model, so it is set to zero.
+# write_timing_model counts the source latency into the model, so it is set to
+# zero. It also takes the port loads out, but the delay calculation keeps the
+# parasitics it reduced with them until the SPEF is read again, and the output
+# tables would count the load a second time at the top level.
 if {$mode eq "func"} {
   set_clock_latency -source 0 [all_clocks]
+  set_load 0 [all_outputs]
+  read_spef $views/gavarnie_ec_$corner.spef
   write_timing_model -library_name gavarnie_ec_$corner $views/gavarnie_ec_$corner.lib
 }
 
