@@ -20,7 +20,6 @@ foreach line $platform_lines {
     continue
   }
   foreach {corner scale} $corner_scales {
-    if {[sta::find_scene $corner] eq "NULL"} continue
     set scaled [dict replace $values -capacitance [expr {[dict get $values -capacitance] * $scale}]]
     $command -corner $corner {*}$flags {*}$scaled
   }

@@ -3,10 +3,12 @@
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-define_corners slow
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty -corner slow $sram_lib/${macro}_slow_1p08V_125C.lib
+define_corners slow fast
+foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
+  foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_liberty -corner $corner $sram_lib/${macro}_$sram_suffix.lib
+  }
 }
 read_db $::env(ODB)
 
@@ -29,5 +31,5 @@ if {[info exists ::env(SPEF)]} {
   }
 }
 
-report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(OUT)
-report_worst_slack -max
+report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(OUT)
+report_worst_slack -corner slow -max
