@@ -31,5 +31,5 @@ if {[info exists ::env(SPEF)]} {
   }
 }
 
-report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(OUT)
-report_worst_slack -corner slow -max
+report_checks -scenes slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $::env(OUT)
+report_worst_slack -max
