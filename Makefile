@@ -161,7 +161,7 @@ PORT_CLOCKS = openroad -no_init -exit -threads 1 -python scripts/port_clocks.py
 
 lane-nets: $(LANE_NETS_ODB)
 	mkdir -p $(PHYSCHECK)
-	$(LANE_NETS) --odb $(LANE_NETS_ODB) --report $(PHYSCHECK)/lane_nets.tsv
+	$(LANE_NETS) --odb $(LANE_NETS_ODB) --report $(PHYSCHECK)/lane_nets.tsv --rst $(PHYSCHECK)/lane_nets.rst
 
 # A lane-sum net rerouted through a 150 um loop must fail.
 lane-nets-bad: $(LANE_NETS_ODB)
