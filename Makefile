@@ -183,23 +183,45 @@ port-clocks-bad: $(PORT_CLOCKS_ODB)
 	grep -q '^MISS: dec on clk' $(PHYSCHECK)/port_clocks_bad.log
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, so that the fast
-# view keeps the fast clock-to-output.
+# Each corner and mode is timed in an openroad session of its own, so that the
+# fast view keeps the fast clock-to-output. The slow functional session
+# extracts the parasitics for every corner and must come first.
 VIEWS := build/views
 
-.PHONY: views
+.PHONY: views views-check views-check-bad handoff
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  CORNER=$$corner RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    openroad -no_init -exit -threads 4 flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	for run in "slow func" "typ func" "fast func" "slow shift" "typ shift" "fast shift"; do \
+	  set -- $$run; \
+	  CORNER=$$1 MODE=$$2 RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_init -exit -threads 3 flow/views.tcl > $(VIEWS)/views_$$1_$$2.log 2>&1 || exit 1; \
 	done
 	for mode in func shift; do \
-	  suffix=$$( [ $$mode = shift ] && echo _shift ); \
-	  MODE=$$mode MODE_SUFFIX=$$suffix RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	    openroad -no_init -exit -threads 1 flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || exit 1; \
+	  MODE=$$mode RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_init -exit -threads 3 flow/views_sdc.tcl > $(VIEWS)/views_$$mode.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gavarnie_ec.gds
+
+# Read-back of the views in OpenROAD, KLayout and OpenSTA, summed up in views_check.txt
+views-check:
+	python3 scripts/views_check.py --views $(VIEWS) --results $(RESULTS)
+
+# A LEF without pin eq_valid and a slow SPEF with the nominal capacitance unit must each fail.
+views-check-bad:
+	! python3 scripts/views_check.py --views $(VIEWS) --results $(RESULTS) --damage lef_pin \
+	    > $(VIEWS)/views_check_bad_lef.log 2>&1
+	grep '^damage\|^FAIL\|^VIEWS CHECK' $(VIEWS)/views_check_bad_lef.log
+	grep -q '^FAIL: LEF: every port of the database is a LEF pin .* missing eq_valid' $(VIEWS)/views_check_bad_lef.log
+	! python3 scripts/views_check.py --views $(VIEWS) --results $(RESULTS) --damage spef_unit \
+	    > $(VIEWS)/views_check_bad_spef.log 2>&1
+	grep '^damage\|^FAIL\|^VIEWS CHECK' $(VIEWS)/views_check_bad_spef.log
+	grep -q '^FAIL: SPEF slow: capacitance unit 1.0 pF' $(VIEWS)/views_check_bad_spef.log
+	grep -q '^FAIL: sta func slow setup' $(VIEWS)/views_check_bad_spef.log
+
+# The views, then their read-back
+handoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-check
 
 # Sign-off
 # Every level from the RTL to GDS by the sign-off command, and our own checks
@@ -208,7 +230,7 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/make-signoff
-SIGNOFF_PARTS := signoff-run check-floorplan lane-nets port-clocks scan-shift xcheck views
+SIGNOFF_PARTS := signoff-run check-floorplan lane-nets port-clocks scan-shift xcheck handoff
 
 .PHONY: signoff signoff-run
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds

@@ -60,4 +60,35 @@ if {$mode eq "func"} {
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/gavarnie_ec.lef
   write_verilog $views/gavarnie_ec.v
+
+  # The abstract obstructs every layer over the whole block. The chip places its
+  # monitor in the keep-out, where the block has no cells and no Metal1 to
+  # Metal4, so those layers are obstructed around the keep-out only. TopMetal1
+  # holds nothing but the supply pins, which an obstruction would cover.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set keepout_x [expr {$width - [$die dy] / 4 / double($dbu)}]
+  set keepout_y [expr {[$die dy] / 4 / double($dbu)}]
+  set lef [open $views/gavarnie_ec.lef]
+  set text [read $lef]
+  close $lef
+  set whole [format "RECT  0 0 %g %g ;" $width $height]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 TopMetal1} {
+    set block_rect "    LAYER $layer ;\n     $whole\n"
+    if {[string first $block_rect $text] < 0} {
+      utl::error FLW 940 "The abstract has no whole-block $layer obstruction to reshape"
+    }
+    if {$layer eq "TopMetal1"} {
+      set rects ""
+    } else {
+      set rects [format "    LAYER %s ;\n     RECT  0 0 %.3f %.3f ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" \
+        $layer $keepout_x $height $keepout_x $keepout_y $width $height]
+    }
+    set text [string map [list $block_rect $rects] $text]
+  }
+  set lef [open $views/gavarnie_ec.lef w]
+  puts -nonewline $lef $text
+  close $lef
 }

@@ -9,6 +9,8 @@ import odb
 
 TECH_LEF = "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# The chip's monitor may use these layers in the keep-out.
+KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 SUPPLY_LAYER = "TopMetal1"
 
 
@@ -113,19 +115,23 @@ def main():
         boxes = obstructions.get(layer, [])
         whole = covered(boxes, 0.0, 0.0, width, height)
         square = covered(boxes, *keepout)
-        result(square > 0.9999, "%s obstruction covers %.1f%% of the block and %.1f%% of the keep-out square "
-               "(%.2f, %.2f)-(%.2f, %.2f)" % ((layer, 100 * whole, 100 * square) + keepout))
+        outside = (whole * width * height - square * side * side) / (width * height - side * side)
+        if layer in KEEPOUT_LAYERS:
+            good = outside > 0.9999 and square < 0.0001
+        else:
+            good = whole > 0.9999
+        result(good, "%s obstruction covers %.2f%% of the block outside the keep-out and %.2f%% of the keep-out "
+               "square (%.3f, %.3f)-(%.3f, %.3f)" % ((layer, 100 * outside, 100 * square) + keepout))
 
-    # The top level reaches the supply pins through TopVia2, so an obstruction
-    # over them is worth a note, though many routers allow it.
+    # The top level reaches the supply pins through TopVia2, so nothing may
+    # cover them.
     supply_boxes = [box for name in ("VDD", "VSS") if name in mterms
                     for mpin in mterms[name].getMPins() for box in mpin.getGeometry()]
     over = [b for b in obstructions.get(SUPPLY_LAYER, [])
             if any(b[0] < microns(s.xMax(), lef_units) and microns(s.xMin(), lef_units) < b[2]
                    and b[1] < microns(s.yMax(), lef_units) and microns(s.yMin(), lef_units) < b[3]
                    for s in supply_boxes)]
-    if over:
-        print("NOTE: %d %s obstruction boxes overlap the supply pins" % (len(over), SUPPLY_LAYER))
+    result(not over, "no %s obstruction over the supply pins (%d found)" % (SUPPLY_LAYER, len(over)))
     print("LEF CHECK DONE")
 
 

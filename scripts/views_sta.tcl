@@ -1,5 +1,5 @@
 # Read-back of the hand-off netlist, SPEF, SDC and Liberty model of gavarnie_ec in OpenSTA
-# Run with: VIEWS=DIR CORNER=slow|typ|fast MODE=func|shift sta -no_init -no_splash -exit scripts/views_sta.tcl
+# Run with: VIEWS=DIR CORNER=slow|typ|fast MODE=func|shift PLATFORM_DIR=DIR sta -no_init -no_splash -exit scripts/views_sta.tcl
 
 set views $::env(VIEWS)
 set corner $::env(CORNER)
@@ -7,16 +7,18 @@ set mode $::env(MODE)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_suffix.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner_suffix.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $sram_dir/${macro}_$sram_suffix.lib
 }
 read_verilog $views/gavarnie_ec.v
 link_design gavarnie_ec
-read_spef $views/gavarnie_ec_$corner.spef
+
+# The SDC goes first: a port load set after the parasitics are reduced is not
+# timed until the SPEF is read again.
 read_sdc $views/gavarnie_ec_$mode.sdc
+read_spef $views/gavarnie_ec_$corner.spef
 
 # Parasitics
 # Tie cells, clock-tree dummy loads and unused memory outputs drive no load
@@ -54,11 +56,13 @@ if {$mode ne "func"} { exit }
 # here, and each margin counts from the port's own arrival.
 unset_timing_derate
 
+# Launch edge of a path, from its tag
 proc edge_time {path} {
   if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} { return 0.0 }
   return [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
 }
 
+# Inputs: setup and hold at the port
 foreach port {rx_sample[0] rx_sample[11] rx_valid dec_early_valid dec_final_symbol[2] tx_symbol[1] hsel haddr[0] hwdata[31] hwrite} {
   foreach {side min_max} {setup max hold min} {
     set worst ""
@@ -74,6 +78,7 @@ foreach port {rx_sample[0] rx_sample[11] rx_valid dec_early_valid dec_final_symb
   }
 }
 
+# Outputs: clock to output
 foreach port {eq_valid eq_sample[0] eq_sample[13] eq_decision[2] hrdata[0] hrdata[31] hreadyout hresp} {
   foreach path_end [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
     set path [$path_end path]
@@ -82,11 +87,11 @@ foreach port {eq_valid eq_sample[0] eq_sample[13] eq_decision[2] hrdata[0] hrdat
   }
 }
 
+# Ports of the design and of the model
 foreach port [get_ports *] {
   puts "VIEWS design_port [get_full_name $port] [get_property $port direction]"
 }
 
-# Timing model
 read_liberty $views/gavarnie_ec_$corner.lib
 foreach pin [get_lib_pins gavarnie_ec_$corner/gavarnie_ec/*] {
   puts "VIEWS model_pin [get_full_name $pin] [get_property $pin direction]"
