@@ -11,7 +11,8 @@ import odb
 
 # Added cells by name
 ADDED = [
-    ("clock tree", re.compile(r"^(clkbuf|clkload|delaybuf|clkfan)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|delaybuf)")),
+    ("clock fanout splits", re.compile(r"^clkfan_")),
     ("hold repair", re.compile(r"^hold")),
     ("memory output buffers", re.compile(r"^membuf_")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
@@ -23,6 +24,23 @@ def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
+
+
+def reset_buffers(block, ports=("rst_n", "hresetn")):
+    """Names of the buffers that fan the reset ports out."""
+    found = set()
+    nets = [block.findBTerm(port).getNet() for port in ports if block.findBTerm(port)]
+    while nets:
+        net = nets.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or not inst.getMaster().getName().startswith("sg13g2_buf"):
+                continue
+            if inst.getName() in found:
+                continue
+            found.add(inst.getName())
+            nets += [output.getNet() for output in inst.getITerms() if output.isOutputSignal() and output.getNet()]
+    return found
 
 
 def cells(block):
@@ -38,8 +56,14 @@ def cells(block):
 
 
 def added_cause(name):
-    for cause, pattern in ADDED:
+    # Clock buffers are named after their net, hierarchy included, and
+    # repair buffers inside a module carry the module's path.
+    for cause, pattern in ADDED[:2]:
         if pattern.search(name):
+            return cause
+    leaf = name.split("/")[-1]
+    for cause, pattern in ADDED[2:]:
+        if pattern.search(leaf):
             return cause
     return "other added cells"
 
@@ -51,7 +75,9 @@ def main():
     args = parser.parse_args()
 
     start = cells(load(args.start))
-    end = cells(load(args.end))
+    end_block = load(args.end)
+    end = cells(end_block)
+    resets = reset_buffers(end_block)
     start_area = sum(area for _, area in start.values())
     end_area = sum(area for _, area in end.values())
 
@@ -62,13 +88,12 @@ def main():
             old_master, old_area = start[name]
             if master == old_master:
                 continue
-            cause = "reset trees resized" if master == "sg13g2_buf_8" and old_master.startswith("sg13g2_buf") else "cells resized"
-            area[cause] += cell_area - old_area
-            count[cause] += 1
-        else:
-            cause = added_cause(name)
-            area[cause] += cell_area
-            count[cause] += 1
+            area["cells resized"] += cell_area - old_area
+            count["cells resized"] += 1
+            continue
+        cause = "reset trees" if name in resets else added_cause(name)
+        area[cause] += cell_area
+        count[cause] += 1
     removed = [name for name in start if name not in end]
     area["cells removed"] = -sum(start[name][1] for name in removed)
     count["cells removed"] = len(removed)
