@@ -182,6 +182,17 @@ port-clocks-bad: $(PORT_CLOCKS_ODB)
 	grep '^damage\|^MISS\|^PORT CLOCKS' $(PHYSCHECK)/port_clocks_bad.log
 	grep -q '^MISS: dec on clk' $(PHYSCHECK)/port_clocks_bad.log
 
+# Pictures for the run records: the layout, and the placement by unit
+PICTURES := build/pictures
+
+.PHONY: pictures
+pictures: $(RESULTS)/3_place.odb $(RESULTS)/6_final.gds
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd png=$(PICTURES)/layout.png -rd width=1000
+	openroad -no_init -exit -threads 1 -python scripts/unit_map.py --odb $(RESULTS)/3_place.odb \
+	  --png $(PICTURES)/units.png --table $(PICTURES)/units.tsv
+
 # Hand-off views
 # Each corner and mode is timed in an openroad session of its own, so that the
 # fast view keeps the fast clock-to-output. The slow functional session
