@@ -19,11 +19,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps
 # They stand in a grid of their own because pdngen takes the rails below a
-# parallel Metal5 strap for unconnected channels (PDN-0179). Their pitch is 13
-# rows and each lies in the middle of a row: a strap over a rail put its
-# TopVia1 cuts onto those of the rail's via stack, which broke TV1.a.
+# parallel Metal5 strap for unconnected channels (PDN-0179). Every strap must
+# lie in the middle of a row: over a rail it meets the rail's via stack to
+# TopMetal1, which shorts a strap of the other net and, on its own net, puts
+# TopVia1 cuts onto each other (TV1.a). pdngen sets the VSS straps half a pitch
+# from the VDD ones, so the pitch is an even number of rows (14).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 49.14 -offset 24.57
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 52.92 -offset 24.57
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Memory grid
