@@ -189,7 +189,7 @@ PICTURES := build/pictures
 pictures: $(RESULTS)/3_place.odb $(RESULTS)/6_final.gds
 	mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd gds=$(RESULTS)/6_final.gds \
-	  -rd png=$(PICTURES)/layout.png -rd width=1000
+	  -rd png=$(PICTURES)/layout.png -rd width=800
 	openroad -no_init -exit -threads 1 -python scripts/unit_map.py --odb $(RESULTS)/3_place.odb \
 	  --png $(PICTURES)/units.png --table $(PICTURES)/units.tsv
 

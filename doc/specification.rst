@@ -21,6 +21,12 @@ planned 33,000 cells, at about 33,300, so ``CANCEL_LANES`` is 12. The canceller 
 13.4 us at 10.76 MS/s, and the feedback equalizer 48 taps. The count and the choice are recorded in
 the run records.
 
+The RTL is frozen at commit ``adc6110``, after run r07 passed setup and showed no miss that needs an
+RTL change. At the freeze the netlist holds 741,832 um2 of standard cells at floorplan, scan flip-flops
+included, in the fixed outline of 1,611.36 by 1,288.98 um, which is 45.61% starting utilization. From
+the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its
+commit message and its run record.
+
 Number formats
 --------------
 

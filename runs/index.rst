@@ -78,3 +78,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - not routed
      - about 870,000
      - `r06 <r06_rerun_with_fixes.rst>`_
+   * - r07
+     - ``4feace1``
+     - GDS and sign-off, from a clean checkout
+     - +0.031
+     - 0
+     - -0.014 (fast)
+     - 0 (global route)
+     - 0 router markers, 1 short, 844 TV1.a
+     - 890,036
+     - `r07 <r07_first_pass_verdict.rst>`_
