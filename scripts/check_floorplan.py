@@ -313,6 +313,17 @@ def check_chains(block):
         miss("chains hold %d of %d scan flops" % (sum(chains), total))
 
 
+def read_config(path):
+    """The flow settings with the stage files that config.mk includes."""
+    with open(path) as handle:
+        text = handle.read()
+    folder = os.path.dirname(os.path.abspath(path))
+    for name in re.findall(r"^include \$\(PROJECT_DIR\)/flow/(\S+)", text, re.M):
+        with open(os.path.join(folder, name)) as handle:
+            text += "\n" + handle.read()
+    return text
+
+
 def check_layers(block, config):
     match = re.search(r"^export MAX_ROUTING_LAYER\s*\??=\s*(\S+)", config, re.M)
     if not match or match.group(1) != "Metal5":
@@ -403,8 +414,7 @@ def main():
     check_keepout(placed)
     check_pins(placed, macros)
     check_chains(placed)
-    with open(args.config) as handle:
-        check_layers(placed, handle.read())
+    check_layers(placed, read_config(args.config))
 
     for stage in ("6_final", "5_route"):
         path = "%s/%s.odb" % (args.results, stage)
