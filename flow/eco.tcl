@@ -72,10 +72,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction drops the router's patches from the wires, so the database is
+# written before the slack as routed is read.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Slack as routed
 read_extracted 5_4_eco_after
 report_slacks after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
