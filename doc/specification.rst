@@ -519,8 +519,8 @@ the scan pins between them and the keep-out east of the delay memory. Each memor
 buffer placed just outside the memory's halo, so the read data's fanout never loads the memory pin.
 
 The lanes are left to the wire-driven placer, and the placement picture by unit (run r07) shows that
-it follows the data flow. Each lane forms one compact region, about 250 by 150 um with 80% of its cells
-within 155 to 275 um of its centre, and the canceller lanes ring the middle in chain order: lanes 0 to 3
+it follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to
+275 um of its centre, and the canceller lanes ring the middle in chain order: lanes 0 to 3
 down the west side, 4 to 7 along the south, 8 to 11 in the south-east and east. The feedback lanes lie
 in horizontal bands in the north-east quadrant, lane 15 under the snapshot memory and the nearest-tap
 lane 12 lowest, bordering the middle. The slicer is a compact strip at the centre of the die, and the
@@ -533,8 +533,9 @@ every register-to-register step on it is a single-cycle path with over 1 ns of s
 placement is left unguided. Timing-driven global placement is not used, because the scan chains are
 stitched only after global placement.
 
-The power grid has Metal1 rails and Metal5 horizontal straps at a pitch of 13 rows (49.14 um), each in
-the middle of a row so that no strap lies on a rail's via stack. Over the memories, a separate Metal5 grid
+The power grid has Metal1 rails and Metal5 horizontal straps at a pitch of 14 rows (52.92 um). pdngen
+puts the ``VSS`` straps half a pitch from the ``VDD`` straps, so an even row count keeps every strap in
+the middle of a row, clear of the rails' via stacks to TopMetal1. Over the memories, a separate Metal5 grid
 at a 25.2 um pitch crosses their Metal4 supply pins. TopMetal1 vertical straps at a 75.6 um pitch are
 the block's supply pins. TopMetal2 is left to the top level.
 
@@ -555,6 +556,10 @@ hold margin for the spread between estimate and extraction. After detailed routi
 (``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
 setup and hold misses against those parasitics with 30 ps and 20 ps of margin. On run r05's routed
 database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
+
+Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on r05's
+database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. The 100 ps
+setup margin before routing is therefore more than needed, and a later run can drop it to save area.
 
 Test
 ----
