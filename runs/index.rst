@@ -88,3 +88,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 0 router markers, 1 short, 844 TV1.a
      - 890,036
      - `r07 <r07_first_pass_verdict.rst>`_
+   * - r08
+     - ``29f3406`` flow, ``46e359f`` ECO
+     - ECO and sign-off without DRC and LVS
+     - +0.262 (ECO)
+     - 0
+     - +0.006 (ECO)
+     - 0 (global route)
+     - 1 short, 9,646 Min_Area
+     - 840,733
+     - `r08 <r08_timing_eco.rst>`_
