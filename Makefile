@@ -75,8 +75,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
 
+# ORFS's own gds target would redo every stage whose scripts are newer than its
+# result, as after a fresh checkout, so the merge is called directly.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) gds
+	$(ORFS) do-gds
 
 # Checks
 signoff-early: $(RESULTS)/3_place.odb
