@@ -53,8 +53,13 @@ Setup, hold, slew, capacitance, fanout and crossings all pass. Each of those che
 stale row in ``signoff/pending``. The routing check found the supply short of r07 and, new, 8,753
 Min_Area markers on Metal2, 728 on Metal3 and 165 on Metal4, with the note that no wire had a patch.
 ``extract_parasitics`` drops the router's patches, and the ECO wrote the database after its last
-extraction. The ECO now writes the database first (``bb9ac48``). DRC and LVS were stopped before they
-finished, to give the machine to run r09.
+extraction. The ECO now writes the database first (``bb9ac48``). Run again on r08's routed database,
+the ECO gave the same slacks, and the routing check then found only the supply short::
+
+    OPEN  routing      5 of 6 items passed, 385 s
+            fail shorts: 1 shorts: VDD to VSS on Metal5 at 123.480 207.900 um
+
+DRC and LVS were stopped before they finished, to give the machine to run r09.
 
 Area
 ----
