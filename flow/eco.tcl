@@ -31,6 +31,10 @@ proc report_slacks {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# The resizer estimates the nets that it changes or adds from the placement.
+# Without an estimate set, a new buffer's net had no wire at all, and the ECO
+# of r09 put an sg13g2_buf_1 on 338 fF that it saw as free (-0.84 ns as routed).
+estimate_parasitics -placement
 read_extracted 5_4_eco_before
 report_slacks before
 report_checks -path_delay max -group_path_count 5 -format end
