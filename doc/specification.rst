@@ -554,7 +554,7 @@ Two measures follow. The flow's estimates are scaled by corner as sign-off extra
 via resistance (``flow/set_rc.tcl``). Repair before routing keeps 100 ps of setup margin and 30 ps of
 hold margin for the spread between estimate and extraction. After detailed routing, the ECO stage
 (``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
-setup and hold misses against those parasitics with 30 ps and 40 ps of margin. On run r05's routed
+setup and hold misses against those parasitics with 30 ps and 100 ps of margin. The hold margin is wide because the reroute also takes the clock nets, which moved one register's clock by about 65 ps in run r09. On run r05's routed
 database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
 
 Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on r05's
