@@ -65,7 +65,11 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
+
+# Antennas
+# One round of diodes left 2 of 6 nets over the ratio in r09, so the repair
+# and the routing are repeated while any remain, four times at most.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
