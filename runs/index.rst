@@ -98,3 +98,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 1 short, 9,646 Min_Area
      - 840,733
      - `r08 <r08_timing_eco.rst>`_
+   * - r09
+     - ``11a9913``, ECO ``e7dd942``
+     - GDS and sign-off, from a clean checkout
+     - +0.198 (ECO)
+     - 0
+     - met (sign-off)
+     - 0 (global route)
+     - routing and LVS clean, 2 antenna nets
+     - see record
+     - `r09 <r09_strap_pitch.rst>`_
