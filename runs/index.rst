@@ -105,6 +105,6 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 0
      - met (sign-off)
      - 0 (global route)
-     - routing and LVS clean, 2 antenna nets
-     - see record
+     - DRC, routing and LVS clean, 2 antenna nets
+     - 842,341
      - `r09 <r09_strap_pitch.rst>`_

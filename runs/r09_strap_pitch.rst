@@ -53,6 +53,11 @@ lines that differ from r08::
     PASS  routing      6 of 6 items passed
     PASS  lvs          11 of 11 items passed
 
+DRC then passed as well, in 3,081 s, and the verdict was::
+
+    SIGNOFF FAIL gavarnie_ec (not signed off): 27 passed; failed: antenna, slack;
+        not applicable: frozen, rebuilt, levels, faults, record
+
 The ECO had repaired antennas once, and its check then still found 2 of the 6 nets over the ratio, the
 same 2 that sign-off reports. The ECO now repeats the repair while any net remains (run r10).
 
@@ -64,3 +69,32 @@ scan shift, four-state and view read-back checks pass. The port-clock check fail
 The 14 registers on the scan ports lie within 262 ps of the clock's mean arrival, which is what
 sign-off's clocks check bounds (300 ps), and that check passes. Our own check also bounds their spread,
 and it is 409 ps, against 231 ps in r08. The latest of them is an update register behind its clock gate.
+
+Power and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07
+     - r09
+   * - Cell area at the end
+     - 890,036 um2
+     - 842,341 um2
+   * - Power at the workload (typical corner)
+     - 118.8 mW
+     - 99.7 mW
+   * - Clock network power
+     - 48.3 mW
+     - 29.1 mW
+   * - Leakage
+     - 13.2 uW
+     - 11.7 uW
+   * - Clock skew (sign-off figure)
+     - 0.376 ns
+     - 0.827 ns
+
+The clock tree of ``sg13g2_buf_8`` and the smaller reset-tree leaves took 19 mW off the clock network
+and 47,700 um2 off the cell area. The skew across all registers of ``clk`` rose from 0.38 to 0.83 ns,
+still within sign-off's clocks check, and this is what spreads the scan ports' registers.
