@@ -23,8 +23,7 @@ the function checks and the view read-back. Two nets break the antenna ratio aft
 round of repair, and the ECO now repeats the repair (``9ddbd72``); run r10 takes that fix and a wider
 hold margin through sign-off. Our own port-clock check finds the registers of the scan ports spread
 over 409 ps against its 300 ps bound (sign-off's bound on their distance from the clock's mean
-passes). Both stand in [signoff/pending](signoff/pending). The figures below are from r09 unless a row
-says otherwise; DRC of r09 was still running when this was written.
+passes). Both stand in [signoff/pending](signoff/pending). The figures below are from r09.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
@@ -37,7 +36,7 @@ The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in th
 | Reset recovery and removal | slack >= 0 | +1.301 ns and +0.093 ns | r09 |
 | Sample interval | 12 cycles | 12 cycles (bench figure) | r09 |
 | Decision latency | at most 5 cycles | 5 cycles (bench figure) | r09 |
-| Size | about 33,000 cells | 33,308 cells after synthesis, buffers and ties aside | r07, r09 |
+| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r09 |
 | Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r09 |
 | Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r09 |
 | Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r09 |
@@ -46,7 +45,8 @@ The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in th
 | Routing | no marker, no open, no short | clean | r09 |
 | Antennas | no net over the ratio | 2 nets over (214 and 419 against 200) | r09 |
 | LVS | clean | clean | r09 |
-| DRC | clean | 844 TV1.a markers in r07, from the strap pitch fixed in r09; r09 not finished | r07 |
+| DRC | clean | clean | r09 |
+| Power at the workload | reported | 99.7 mW at the typical corner, 29.1 mW of it the clock network | r09 |
 
 ## Tools
 
