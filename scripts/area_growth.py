@@ -27,14 +27,14 @@ def load(path):
 
 
 def reset_buffers(block, ports=("rst_n", "hresetn")):
-    """Names of the buffers that fan the reset ports out."""
+    """Names of the buffers that fan the reset ports out, through any hold delay cell at the port."""
     found = set()
     nets = [block.findBTerm(port).getNet() for port in ports if block.findBTerm(port)]
     while nets:
         net = nets.pop()
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if not iterm.isInputSignal() or not inst.getMaster().getName().startswith("sg13g2_buf"):
+            if not iterm.isInputSignal() or not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 continue
             if inst.getName() in found:
                 continue
