@@ -3,7 +3,7 @@ Integration notes
 
 Gavarnie-EC is delivered as one hardened flat block, ``gavarnie_ec``, with its four SRAM macros inside.
 This note gives what the top level needs to place, supply, clock and constrain it. The figures come
-from run r09 (commit ``e7dd942``) unless a line says otherwise.
+from run r10 (commit ``af04cc4``) unless a line says otherwise.
 
 Views
 -----
@@ -36,7 +36,7 @@ Each corner and mode is timed in an OpenROAD session of its own, so the fast mod
 clock-to-output. The LEF and GDS are read back by OpenROAD and KLayout and compared with the database
 (size, and every pin's name, direction, layer and shape). The netlist with each SPEF and SDC is timed
 again in OpenSTA and must give the reports' worst slacks within 5 ps, and each model's port timing must
-agree with the flat block's within 10 ps. The models of run r09 are within 3.5 ps. The model's
+agree with the flat block's within 10 ps. The models of run r10 are within 3.4 ps. The model's
 output tables stop at the output buffer, so they leave out the short wire to the port. There is no
 model of the shift mode.
 
@@ -49,7 +49,8 @@ for the chip's process and temperature monitor. The block places no cell there a
 Metal1 to Metal4, and the LEF leaves those layers open over it. Metal5 and the TopMetal1 supply straps
 of the block do cross it.
 
-The pin map below is generated from the routed database of run r09 by ``scripts/pin_map.py``.
+The pin map below is generated from the routed database of run r09 by ``scripts/pin_map.py``. Run r10
+changed only the ECO's repairs, not the pins.
 
 .. include:: generated/pin_map.rst
 
@@ -66,7 +67,7 @@ the middle of every 14th row and also cross the memories' Metal4 supply pins.
 
 The static drop limit of 3% per rail is the block's and the top level's together. With every TopMetal1
 strap fed at its ends, the block's own drop at the workload is 0.10% on ``VDD`` and 0.14% on
-``VSS``, at 99.7 mW (typical corner), so the top level has the rest of the 3%.
+``VSS``, at 99.9 mW (typical corner), so the top level has the rest of the 3%.
 
 Clocks and resets
 -----------------
@@ -88,14 +89,16 @@ Clocks and resets
      - 579 to 588 ps, mean 583 ps
      - fabric clock, asynchronous to ``clk``
 
-The insertion delay is measured from the port to the register clock pins at the slow corner, so the top
-level can balance its own registers against it. Sign-off reads a clock skew of 0.827 ns across the
+The insertion delay runs from the port to the register clock pins at the slow corner. The table gives
+``make port-clocks`` on the clock-tree database, with placement estimates of the wires; sign-off's
+figure for the routed block is 2.061 ns for ``clk`` at the slow corner. The top level can balance its
+own registers against these. Sign-off reads a clock skew of 0.821 ns across the
 registers of ``clk``.
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously to their clocks by the
 chip's reset controller. The block has no reset synchronizer of its own. The release must arrive within
 3.2 ns of the ``clk`` edge (``rst_n``) and 9 ns of the ``hclk`` edge (``hresetn``), and the block then
-meets recovery with 1.301 ns to spare and removal with 0.093 ns. Either reset may be asserted
+meets recovery with 0.638 ns to spare and removal with 0.347 ns. Either reset may be asserted
 alone; the interface specification gives the outcome.
 
 Port budgets
@@ -143,14 +146,15 @@ memories' bit masks are tied to 1. The chip's memory test does not reach them.
 Power at the workload
 ---------------------
 
-The workload bench gives 99.7 mW at the typical corner, of which 29.1 mW is the clock
+The workload bench gives 99.9 mW at the typical corner, of which 29.1 mW is the clock
 network and 0.012 mW leakage.
 
 Lane-to-tree routing
 --------------------
 
-The table is generated from the routed database of run r09 by ``scripts/lane_nets.py``, and the ten
-rows are the worst connections over 100 um.
+The table is generated from the routed database of run r09 by ``scripts/lane_nets.py``, and its ten
+rows are the worst connections over 100 um. Run r10 routed the design again in its ECO and measures 227
+connections over 100 um, the worst at 1.41.
 
 .. include:: generated/lane_nets.rst
 
@@ -161,10 +165,10 @@ pin-to-pin Manhattan distance. ``make signoff`` runs it.
 Sign-off state
 --------------
 
-Run r09 passes every sign-off check but two: two nets over the antenna ratio, which the ECO now repairs
-in further rounds, and the hold rows of its pending list, which sign-off found stale (hold passes at
-+0.001 ns at the fast corner). DRC, LVS, routing, timing in both modes at every corner, electrical
-limits, IR drop and the function checks pass. Our own check of the port registers' clock arrival
-finds the registers of the scan ports spread over 409 ps against its own bound of 300 ps, while each
-of them lies within 262 ps of the clock's mean and sign-off's check of that passes. The README gives
-the state of the latest run.
+Release 1.0 (commit ``af04cc4``, run r10) is not signed off. The sign-off command's release run fails
+one check: the slew at ``u_preload/u_macro/A_DIN[24]`` is 0.625 ns against the pin's limit of 0.595 ns
+at the slow corner. DRC, LVS, routing, antennas, timing in both modes at every corner, the other
+electrical limits, IR drop and the function checks pass. Our own check of the port registers' clock
+arrival finds the registers of the scan ports spread over 409 ps against its own bound of 300 ps,
+while each of them lies within 262 ps of the clock's mean and sign-off's check of that passes. The
+pending list in ``signoff/pending`` gives both with their causes.
