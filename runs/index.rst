@@ -108,3 +108,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing and LVS clean, 2 antenna nets
      - 842,341
      - `r09 <r09_strap_pitch.rst>`_
+   * - r10
+     - ``9ddbd72`` ECO, release 1.0 ``af04cc4``
+     - ECO on r09, sign-off and release run
+     - +0.212
+     - 0
+     - +0.092 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 847,572
+     - `r10 <r10_release.rst>`_
