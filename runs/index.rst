@@ -118,3 +118,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 847,572
      - `r10 <r10_release.rst>`_
+   * - r11
+     - ``f7fb1c0`` ECO
+     - ECO on r09, partial sign-off
+     - +0.186 (ECO)
+     - 0
+     - +0.085 (ECO)
+     - 0 (global route)
+     - antennas clean, 1 slew pin
+     -
+     - `r11 <r11_slew_margin.rst>`_

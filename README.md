@@ -24,7 +24,8 @@ antennas, timing in both modes at every corner, IR drop, the function checks and
 them. Of our own checks, the port-clock check fails on the registers of the scan ports, spread over
 409 ps against its own 300 ps bound, while sign-off's bound on their distance from the clock's mean
 passes. Both stand in [signoff/pending](signoff/pending) with their causes. The ECO stage now repairs
-slew with 10% margin (`f7fb1c0`), which no run has taken through sign-off yet. `make signoff` of r10
+slew with 10% margin (`f7fb1c0`): run r11 took it through the electrical, slack and antenna checks
+only, and the pin still ends at 0.615 ns ([runs/r11_slew_margin.rst](runs/r11_slew_margin.rst)). `make signoff` of r10
 ran from the checkout at `9317a4c`, which differs from the release only in documents and `runs/signoff.csv`. The
 figures below are from r10 unless a row says otherwise; the release is recorded in
 [runs/r10_release.rst](runs/r10_release.rst).
