@@ -69,7 +69,7 @@ From the release run's own lines::
 Release 1.0 is therefore not signed off. Its one miss is the slew at one memory data input, 29 ps over
 the pin's limit of 0.5952 ns. The net runs from the input buffer of an AHB data bit at the north edge to
 the preload memory, and the ECO's reroute of every net took it over the limit, where r09 had passed. The
-ECO now repairs slew and capacitance with 10% margin (``f7fb1c0``), which has not been run yet. Apart
+ECO now repairs slew and capacitance with 10% margin (``f7fb1c0``), which run r11 took to 0.615 ns, still over. Apart
 from our own port-clock check, every other check passes.
 
 Hand-off views
