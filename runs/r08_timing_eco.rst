@@ -8,6 +8,9 @@ buffer of its own, the clock tree is built from ``sg13g2_buf_8`` and the reset t
 ``sg13g2_buf_2``, and a timing ECO repairs the routed database against extracted parasitics. It keeps the
 Metal5 strap pitch of r07, so it still has the supply short.
 
+.. image:: r08_layout.png
+   :width: 480
+
 Setup gap between the flow and sign-off
 ---------------------------------------
 

@@ -6,6 +6,9 @@ repairs slew and capacitance with 10% margin, and then through the final stage a
 sign-off checks that the change could move were run on it (``--only electrical,slack,antenna``), because
 the session had no time for a whole run.
 
+.. image:: r11_layout.png
+   :width: 480
+
 From the ECO's log and the partial run::
 
     ECO before: setup 0.126 ns (TNS 0.000), hold -0.054 ns (TNS -0.679)
