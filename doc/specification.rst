@@ -515,8 +515,11 @@ netlist holds 741,832 um2 of cells against 291,510 um2 of memories, which is 45.
 
 The memories sit flush with the core edges with their pins facing the logic: the tap memories in the
 northern corners, with the AHB pins between them, and the single-port memories on the south edge, with
-the scan pins between them and the keep-out east of the delay memory. Each memory output drives one
-buffer placed just outside the memory's halo, so the read data's fanout never loads the memory pin.
+the scan pins between them and the keep-out east of the delay memory. Every memory pin that switches,
+clocks aside, has a buffer of its own placed just outside the memory's halo. At an output it keeps the
+read data's fanout off the memory pin (64 fF at most), and at an input it keeps the long wire from the
+driver off the pin, whose slew limit is about 0.6 ns at the slow corner. The wire between buffer and pin
+is 50 um at most after placement (run r12).
 
 The lanes are left to the wire-driven placer, and the placement picture by unit (run r07) shows that
 it follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to
