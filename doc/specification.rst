@@ -561,8 +561,10 @@ setup and hold misses against those parasitics with 30 ps and 100 ps of margin. 
 database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
 
 Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on r05's
-database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. The 100 ps
-setup margin before routing is therefore more than needed, and a later run can drop it to save area.
+database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. In run r12 it
+closed at +0.101 ns, the ECO's extraction read +0.228 ns before repair, and sign-off read +0.198 ns
+after the ECO's hold cells and reroute. The 100 ps setup margin before routing is therefore more than
+needed, and a later run can drop it to save area.
 
 Test
 ----

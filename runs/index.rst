@@ -128,3 +128,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - antennas clean, 1 slew pin
      -
      - `r11 <r11_slew_margin.rst>`_
+   * - r12
+     - ``d633323``
+     - every stage from synthesis, ``make signoff`` from a clean checkout
+     - +0.198
+     - 0
+     - +0.066 (ECO)
+     - 0 (global route)
+     - DRC, LVS, routing and antennas clean; stale pending row
+     - 847,085
+     - `r12 <r12_memory_input_buffers.rst>`_

@@ -14,7 +14,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|delaybuf)")),
     ("clock fanout splits", re.compile(r"^clkfan_")),
     ("hold repair", re.compile(r"^hold")),
-    ("memory output buffers", re.compile(r"^membuf_")),
+    ("memory pin buffers", re.compile(r"^membuf_")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
     ("setup and electrical repair", re.compile(r"^(fanout|rebuffer|split|wire|max_length|input|output|place|buffer)|clone")),
 ]
