@@ -138,3 +138,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, LVS, routing and antennas clean; stale pending row
      - 847,085
      - `r12 <r12_memory_input_buffers.rst>`_
+   * - r13
+     - ``c201480``, release 1.1 ``4248c60``
+     - ``make signoff`` on r12's database and release run
+     - +0.198
+     - 0
+     - +0.066 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 847,085
+     - `r13 <r13_release.rst>`_

@@ -7,7 +7,7 @@ repeater's own transmitted symbols (twelve canceller lanes of twelve taps behind
 adapts every tap by LMS against the trellis decoder's decisions. It is one flat block with four SRAM
 macros on IHP SG13G2, clocked at 140 MHz, with an AHB-Lite port on a 50 MHz fabric clock.
 
-<img src="runs/r10_layout.png" alt="Layout of run r10" width="400">
+<img src="runs/r12_layout.png" alt="Layout of run r12" width="400">
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); the review of the plan is in
@@ -17,42 +17,43 @@ The design is specified in [doc/specification.rst](doc/specification.rst) and
 
 ## Status
 
-Release 1.0 is commit `af04cc4`. It is not signed off: `signoff run --release` on its database (run
-r10) ends in `SIGNOFF FAIL` with one failed check, the slew at one data input of the preload memory
-(0.625 ns against the pin's 0.595 ns at the slow corner). Every other check passes, DRC, LVS, routing,
-antennas, timing in both modes at every corner, IR drop, the function checks and the record among
-them. Of our own checks, the port-clock check fails on the registers of the scan ports, spread over
-409 ps against its own 300 ps bound, while sign-off's bound on their distance from the clock's mean
-passes. Both stand in [signoff/pending](signoff/pending) with their causes. The ECO stage now repairs
-slew with 10% margin (`f7fb1c0`): run r11 took it through the electrical, slack and antenna checks
-only, and the pin still ends at 0.615 ns ([runs/r11_slew_margin.rst](runs/r11_slew_margin.rst)). `make signoff` of r10
-ran from the checkout at `9317a4c`, which differs from the release only in documents and `runs/signoff.csv`. The
-figures below are from r10 unless a row says otherwise; the release is recorded in
-[runs/r10_release.rst](runs/r10_release.rst).
+Release 1.1 is commit `4248c60`, and it is signed off. `make signoff` from a clean checkout of
+`c201480` (run r13) ends in `SIGNOFF PASS` with every one of our own checks passing, and
+`signoff run --release` from the release commit on the same results ends in `SIGNOFF PASS` too. The
+release commit differs from `c201480` only in documents, the wording of two pending rows under our own
+keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. The database is that of run r12 (commit `d633323`), the first in which every
+memory input has a buffer beside the memory; that cleared the one miss of release 1.0, the slew at a
+data input of the preload memory. The figures below are from r13 on that database, and the runs are
+recorded in [runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
+[runs/r13_release.rst](runs/r13_release.rst).
+
+Two known weaknesses of the flow stand in [signoff/pending](signoff/pending) under our own keys,
+neither a miss of any check: the ECO routes the clock nets again with every other signal net, and the
+100 ps setup margin before routing is wider than the measured gap between estimate and extraction.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.212 ns | r10 |
-| Fabric clock, setup | 20 ns, slack >= 0 | met | r10 |
-| Hold, fast corner | slack >= 0 | +0.092 ns (slow corner +0.289 ns) | r10 |
-| Reset recovery and removal | slack >= 0 | +0.638 ns and +0.347 ns | r10 |
-| Sample interval | 12 cycles | 12 cycles (bench figure) | r10 |
-| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r10 |
-| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r10 |
-| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r10 |
-| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r10 |
-| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r10 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | 1 pin over: u_preload A_DIN[24] at 0.625 ns against 0.595 ns | r10 |
-| Static IR drop | within 3% per rail | 0.10% (VDD), 0.14% (VSS) | r10 |
-| Power at the workload | reported | 99.9 mW at the typical corner, 29.1 mW of it the clock network | r10 |
-| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.41 of 227 such connections | r10 |
-| Port-register clock arrival (own check) | spread within 300 ps | scan ports 409 ps, every other group within 229 ps | r10 |
-| Routing and antennas | no marker, no open, no short | clean | r10 |
-| DRC | clean | clean, the kit's main and extra rules | r10 |
-| LVS | clean | clean | r10 |
+| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.198 ns | r13 |
+| Fabric clock, setup | 20 ns, slack >= 0 | met | r13 |
+| Hold, fast corner | slack >= 0 | +0.066 ns (slow corner +0.265 ns) | r13 |
+| Reset recovery and removal | slack >= 0 | +1.333 ns (slow corner) and +0.170 ns (fast corner) | r13 |
+| Sample interval | 12 cycles | 12 cycles (bench figure) | r13 |
+| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r13 |
+| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r13 |
+| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r13 |
+| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r13 |
+| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r13 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met; the worst memory pin at 0.184 ns against 0.595 ns | r13 |
+| Static IR drop | within 3% per rail | 0.13% (VDD), 0.12% (VSS) | r13 |
+| Power at the workload | reported | 100.6 mW at the typical corner, 29.8 mW of it the clock network | r13 |
+| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 231 such connections | r13 |
+| Port-register clock arrival (own check) | spread within 300 ps | every group within 236 ps | r13 |
+| Routing and antennas | no marker, no open, no short | clean | r13 |
+| DRC | clean | clean, the kit's main and extra rules | r13 |
+| LVS | clean | clean | r13 |
 
 ## Tools
 
