@@ -564,7 +564,8 @@ Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoin
 database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. In run r12 it
 closed at +0.101 ns, the ECO's extraction read +0.228 ns before repair, and sign-off read +0.198 ns
 after the ECO's hold cells and reroute. The 100 ps setup margin before routing is therefore more than
-needed, and a later run can drop it to save area.
+the gap needs, but it costs no measurable area: with no margin (run r15) the design area at global
+route was 78 um2 larger, not smaller, so the margin stays.
 
 Test
 ----

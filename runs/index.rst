@@ -148,3 +148,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 847,085
      - `r13 <r13_release.rst>`_
+   * - r15
+     - ``f67a5b0`` with no setup margin (not committed)
+     - global route, from r12's placement
+     - +0.003 (estimate)
+     - 0
+     - +0.031 (estimate)
+     - 0 (global route)
+     -
+     - 1,132,267 design area with macros
+     - `r15 <r15_setup_margin_trial.rst>`_

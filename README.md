@@ -27,9 +27,10 @@ data input of the preload memory. The figures below are from r13 on that databas
 recorded in [runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
 [runs/r13_release.rst](runs/r13_release.rst).
 
-Two known weaknesses of the flow stand in [signoff/pending](signoff/pending) under our own keys,
-neither a miss of any check: the ECO routes the clock nets again with every other signal net, and the
-100 ps setup margin before routing is wider than the measured gap between estimate and extraction.
+One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and it
+is not a miss of any check: the ECO routes the clock nets again with every other signal net, so hold
+keeps a wide margin there. The 100 ps setup margin before routing, listed there until run r15, was
+measured to cost no area ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
