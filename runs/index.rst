@@ -158,3 +158,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      -
      - 1,132,267 design area with macros
      - `r15 <r15_setup_margin_trial.rst>`_
+   * - r16
+     - ``58c5154`` with an ECO that keeps the clock wires (not committed)
+     - ECO detailed route, stopped
+     - +0.228 (ECO, before repair)
+     - 0
+     - +0.050 (ECO repair)
+     - 0 (global route)
+     - 20,262 router markers after 3 iterations
+     -
+     - `r16 <r16_eco_clock_wires_trial.rst>`_
