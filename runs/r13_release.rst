@@ -75,3 +75,21 @@ Release 1.1 is signed off: the release run passes every check that applies, the 
 and ``make signoff`` before it passed with our own checks. It closes the one miss of release 1.0.
 The pending list holds only two weaknesses of the flow under our own keys, the ECO's reroute of the
 clock nets and the wide setup margin before routing, and no miss of any check.
+
+Repeat from the documents commit (run r14)
+------------------------------------------
+
+Run r14 repeated ``make signoff`` from a clean checkout of ``f67a5b0``, the commit that records
+release 1.1, on a copy of the same build folder, without ``--record``, so that the record check
+compares the committed figures. Every stage was reused by its stamps::
+
+    PASS  drc          3 of 3 items passed, 3209 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gavarnie_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff-run: exit 0, log build/make-signoff/signoff-run.log
+    check-floorplan: exit 0, log build/make-signoff/check-floorplan.log
+    lane-nets: exit 0, log build/make-signoff/lane-nets.log
+    port-clocks: exit 0, log build/make-signoff/port-clocks.log
+    scan-shift: exit 0, log build/make-signoff/scan-shift.log
+    xcheck: exit 0, log build/make-signoff/xcheck.log
+    handoff: exit 0, log build/make-signoff/handoff.log

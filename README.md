@@ -21,7 +21,9 @@ Release 1.1 is commit `4248c60`, and it is signed off. `make signoff` from a cle
 `c201480` (run r13) ends in `SIGNOFF PASS` with every one of our own checks passing, and
 `signoff run --release` from the release commit on the same results ends in `SIGNOFF PASS` too. The
 release commit differs from `c201480` only in documents, the wording of two pending rows under our own
-keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. The database is that of run r12 (commit `d633323`), the first in which every
+keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. Run r14 repeated `make signoff`
+from a clean checkout of `f67a5b0`, which records the release, and it also ends in `SIGNOFF PASS`
+(30 checks, the record compared) with our own checks passing. The database is that of run r12 (commit `d633323`), the first in which every
 memory input has a buffer beside the memory; that cleared the one miss of release 1.0, the slew at a
 data input of the preload memory. The figures below are from r13 on that database, and the runs are
 recorded in [runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
