@@ -148,6 +148,16 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 847,085
      - `r13 <r13_release.rst>`_
+   * - r14
+     - ``f67a5b0``
+     - ``make signoff`` on r12's database, record compared
+     - +0.198
+     - 0
+     - +0.066 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 847,085
+     - `r14 <r13_release.rst>`_
    * - r15
      - ``f67a5b0`` with no setup margin (not committed)
      - global route, from r12's placement
@@ -168,13 +178,3 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - 20,262 router markers after 3 iterations
      -
      - `r16 <r16_eco_clock_wires_trial.rst>`_
-   * - r14
-     - ``f67a5b0``
-     - ``make signoff`` on r12's database, record compared
-     - +0.198
-     - 0
-     - +0.066 (fast)
-     - 0 (global route)
-     - DRC, routing, LVS and antennas clean
-     - 847,085
-     - `r14 <r13_release.rst>`_
