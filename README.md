@@ -31,7 +31,11 @@ recorded in [runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rs
 
 One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and it
 is not a miss of any check: the ECO routes the clock nets again with every other signal net, so hold
-keeps a wide margin there. The 100 ps setup margin before routing, listed there until run r15, was
+keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
+([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)): it passes the slack,
+electrical, antenna, routing and clock checks with 4,305 um2 less cell area, but it has not been
+through DRC, LVS and the rest of sign-off, so it is not in the flow yet. The 100 ps setup margin
+before routing, listed there until run r15, was
 measured to cost no area ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
