@@ -17,26 +17,27 @@ The design is specified in [doc/specification.rst](doc/specification.rst) and
 
 ## Status
 
-Release 1.1 is commit `4248c60`, and it is signed off. `make signoff` from a clean checkout of
-`c201480` (run r13) ends in `SIGNOFF PASS` with every one of our own checks passing, and
+Release 1.1 is commit `4248c60`, and it is signed off. Its database is that of run r12 (commit
+`d633323`), the first in which every memory input has a buffer beside the memory, which cleared the
+one miss of release 1.0 (the slew at a data input of the preload memory). `make signoff` from a clean
+checkout of `c201480` (run r13) ends in `SIGNOFF PASS` with every one of our own checks passing, and
 `signoff run --release` from the release commit on the same results ends in `SIGNOFF PASS` too. The
-release commit differs from `c201480` only in documents, the wording of two pending rows under our own
-keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. Run r14 repeated `make signoff`
-from a clean checkout of `f67a5b0`, which records the release, and it also ends in `SIGNOFF PASS`
-(30 checks, the record compared) with our own checks passing. The database is that of run r12 (commit `d633323`), the first in which every
-memory input has a buffer beside the memory; that cleared the one miss of release 1.0, the slew at a
-data input of the preload memory. The figures below are from r13 on that database, and the runs are
-recorded in [runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
+release commit differs from `c201480` only in documents, the wording of two pending rows under our
+own keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. Run r14 repeated
+`make signoff` from a clean checkout of `f67a5b0`, which records the release, and it also ends in
+`SIGNOFF PASS` (30 checks, the record compared) with our own checks passing. The figures below are
+from r13, and the runs are recorded in
+[runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
 [runs/r13_release.rst](runs/r13_release.rst).
 
-One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and it
-is not a miss of any check: the ECO routes the clock nets again with every other signal net, so hold
-keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
-([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)): it passes the slack,
+One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and
+it is not a miss of any check: the ECO routes the clock nets again with every other signal net, so
+hold keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
+([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)). It passes the slack,
 electrical, antenna, routing and clock checks with 4,305 um2 less cell area, but it has not been
 through DRC, LVS and the rest of sign-off, so it is not in the flow yet. The 100 ps setup margin
-before routing, listed there until run r15, was
-measured to cost no area ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
+before routing, listed there until run r15, costs no measurable area
+([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
