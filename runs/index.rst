@@ -180,11 +180,11 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - `r16 <r16_eco_clock_wires_trial.rst>`_
    * - r17
      - ``58c5154`` with the ECO patch in its record (not committed)
-     - ECO, GDS and partial sign-off
+     - ECO, GDS and the sign-off command (PASS), not ``make signoff``
      - +0.203
      - 0
      - +0.044 (fast)
      - 0 (global route)
-     - routing and antennas clean (DRC and LVS not run)
+     - DRC, routing, LVS and antennas clean
      - 842,780
      - `r17 <r17_eco_clock_wires_kept.rst>`_

@@ -1,5 +1,5 @@
-r17: ECO with the clock wires kept and extraction in its own session (partial sign-off)
-=======================================================================================
+r17: ECO with the clock wires kept and extraction in its own session
+====================================================================
 
 Run r17 is the next attempt after r16. It took r12's routed database through the ECO of r16
 (unchanged cells locked around legalization, clock wires kept unless a cell on them moved or the net
@@ -7,8 +7,11 @@ reaches a memory or a port, 50 ps of hold margin) with one more change: the extr
 repair runs in an OpenROAD session of its own (``flow/eco_extract.tcl``), and the ECO reads only its
 SPEF, so the database that the router resumes from keeps the router's patches. The change was made
 in a scratch checkout of ``58c5154`` and is not in the flow; the patch is at the end of this record.
-The final stage and the GDS followed, and only the sign-off checks that the ECO can move were run
-(``--only slack,electrical,antenna,routing,clocks``).
+The final stage and the GDS followed. The sign-off checks that the ECO can move were run first
+(``--only slack,electrical,antenna,routing,clocks``), and then every check.
+
+.. image:: r17_layout.png
+   :width: 480
 
 From the ECO's log::
 
@@ -59,8 +62,23 @@ partial sign-off::
      - +0.044
 
 The ECO's own hold figure now equals sign-off's within 1 ps, where the reroute of the clock nets had
-made it unreliable. DRC, LVS, IR drop, power and the function checks were not run on r17, so it is not
-signed off. The next session can commit the patch below and take it through ``make signoff``.
+made it unreliable.
+
+A whole run of the sign-off command followed on the same results, from the scratch checkout, with the
+kit's extra DRC rules::
+
+    PASS  power        4 of 4 items passed, 369 s
+    PASS  ir           2 of 2 items passed, 446 s
+    PASS  lvs          11 of 11 items passed, 648 s
+    PASS  drc          3 of 3 items passed, 2546 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_sample_interval_cycles=12 bench_decision_latency_cycles=5 synth_cells=33308 die_area_um2=2.077e+06 core_area_um2=2.0149e+06 cell_area_um2=8.4278e+05 wire_length_um=2.0436e+06 power_mw=100.34 period_ns=7.142 setup_slack_ns=0.20252 hold_slack_ns=0.044497 timed_endpoints=45778 exceptions=6 excepted_endpoints=616 max_delays_ns=47.142 die_aspect_ratio=1.2501
+    SIGNOFF PASS gavarnie_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+So the sign-off command passes r17's database. It is still not a release: the patch is not in the
+flow, and neither ``make signoff`` nor our own checks (scan shift, four-state, lane-to-tree, port
+clocks, floorplan, views) ran on it. The next step is to commit the patch and take it through
+``make signoff`` from a clean checkout.
 
 The patch, as run::
 

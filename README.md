@@ -33,9 +33,10 @@ from r13, and the runs are recorded in
 One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and
 it is not a miss of any check: the ECO routes the clock nets again with every other signal net, so
 hold keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
-([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)). It passes the slack,
-electrical, antenna, routing and clock checks with 4,305 um2 less cell area, but it has not been
-through DRC, LVS and the rest of sign-off, so it is not in the flow yet. The 100 ps setup margin
+([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)). A whole run of the
+sign-off command on its database ends in `SIGNOFF PASS`, with 4,305 um2 less cell area and
++0.044 ns of hold, but the patch is not in the flow yet, and `make signoff` with our own checks has
+not run on it. The 100 ps setup margin
 before routing, listed there until run r15, costs no measurable area
 ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
 
