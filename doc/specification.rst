@@ -519,7 +519,7 @@ the scan pins between them and the keep-out east of the delay memory. Every memo
 clocks aside, has a buffer of its own placed just outside the memory's halo. At an output it keeps the
 read data's fanout off the memory pin (64 fF at most), and at an input it keeps the long wire from the
 driver off the pin, whose slew limit is about 0.6 ns at the slow corner. The wire between buffer and pin
-is 50 um at most after placement (run r12).
+is 51 um at most after placement (run r12).
 
 The lanes are left to the wire-driven placer, and the placement picture by unit (run r07) shows that
 it follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to

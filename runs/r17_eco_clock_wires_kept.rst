@@ -80,6 +80,12 @@ flow, and neither ``make signoff`` nor our own checks (scan shift, four-state, l
 clocks, floorplan, views) ran on it. The next step is to commit the patch and take it through
 ``make signoff`` from a clean checkout.
 
+The patch below applies to ``58c5154`` with ``git apply`` and gives exactly the files of the run. Two
+things must change when it goes into the flow. ``flow/eco_extract.tcl`` must join the ECO stage's
+inputs in the Makefile, or a change to it would not redo the stage. The corner scaling of the SPEF is
+written twice, once in the patch and once in ``read_extracted``, and should become one procedure that
+both the extraction before and the extraction after the repair call.
+
 The patch, as run::
 
     diff --git a/flow/eco.mk b/flow/eco.mk

@@ -36,9 +36,8 @@ hold keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
 ([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)). A whole run of the
 sign-off command on its database ends in `SIGNOFF PASS`, with 4,305 um2 less cell area and
 +0.044 ns of hold, but the patch is not in the flow yet, and `make signoff` with our own checks has
-not run on it. The 100 ps setup margin
-before routing, listed there until run r15, costs no measurable area
-([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
+not run on it. The 100 ps setup margin before routing, listed there until run r15, costs no
+measurable area ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
