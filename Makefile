@@ -44,7 +44,7 @@ $(eval $(call stage_inputs,place,flow/place.mk flow/global_place.tcl flow/scan_s
   flow/place_guard.tcl))
 $(eval $(call stage_inputs,cts,flow/cts.mk flow/post_cts.tcl flow/reset_tree.tcl))
 $(eval $(call stage_inputs,route,flow/route.mk))
-$(eval $(call stage_inputs,eco,flow/eco.mk flow/eco.tcl))
+$(eval $(call stage_inputs,eco,flow/eco.mk flow/eco.tcl flow/eco_extract.tcl))
 
 .PHONY: FORCE
 FORCE:

@@ -557,8 +557,16 @@ Two measures follow. The flow's estimates are scaled by corner as sign-off extra
 via resistance (``flow/set_rc.tcl``). Repair before routing keeps 100 ps of setup margin and 30 ps of
 hold margin for the spread between estimate and extraction. After detailed routing, the ECO stage
 (``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
-setup and hold misses against those parasitics with 30 ps and 100 ps of margin. The hold margin is wide because the reroute also takes the clock nets, which moved one register's clock by about 65 ps in run r09. On run r05's routed
+setup and hold misses against those parasitics with 30 ps and 50 ps of margin. On run r05's routed
 database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
+
+The ECO then routes every data net again from its renewed guides, because the router could not finish
+part of a routed database here (DRT-1010 on its own jogs at memory pins). Clock nets keep their wires
+unless a cell on them moved or the net reaches a memory or a port, and only new and resized cells are
+legalized. When the clock nets were routed again too (runs r09 to r12), one register's clock moved by
+about 65 ps and hold needed 100 ps of margin, which cost 365 hold cells in the ECO of r12 against 103 in
+that of r17. The extraction runs in an OpenROAD session of its own. Run in the ECO's session, it dropped
+the router's patches from the kept wires, and the router then did not converge (run r16).
 
 Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on r05's
 database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. In run r12 it
