@@ -564,7 +564,7 @@ The ECO then routes every data net again from its renewed guides, because the ro
 part of a routed database here (DRT-1010 on its own jogs at memory pins). Clock nets keep their wires
 unless a cell on them moved or the net reaches a memory or a port, and only new and resized cells are
 legalized. When the clock nets were routed again too (runs r09 to r12), one register's clock moved by
-about 65 ps and hold needed 100 ps of margin, which cost 365 hold cells in the ECO of r12 against 103 in
+about 65 ps and hold needed 100 ps of margin, which cost 365 hold cells in the ECO of r12 against 102 in
 that of r17. The extraction runs in an OpenROAD session of its own. Run in the ECO's session, it dropped
 the router's patches from the kept wires, and the router then did not converge (run r16).
 
