@@ -188,3 +188,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 842,780
      - `r17 <r17_eco_clock_wires_kept.rst>`_
+   * - r18
+     - ``0b63101``
+     - ``make signoff`` (PASS), ECO keeping the clock wires in the flow
+     - +0.203
+     - 0
+     - +0.044 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 842,780
+     - `r18 <r18_eco_in_flow.rst>`_

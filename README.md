@@ -7,7 +7,7 @@ repeater's own transmitted symbols (twelve canceller lanes of twelve taps behind
 adapts every tap by LMS against the trellis decoder's decisions. It is one flat block with four SRAM
 macros on IHP SG13G2, clocked at 140 MHz, with an AHB-Lite port on a 50 MHz fabric clock.
 
-<img src="runs/r12_layout.png" alt="Layout of run r12" width="400">
+<img src="runs/r17_layout.png" alt="Layout of runs r17 and r18" width="400">
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst); the review of the plan is in
@@ -17,51 +17,39 @@ The design is specified in [doc/specification.rst](doc/specification.rst) and
 
 ## Status
 
-Release 1.1 is commit `4248c60`, and it is signed off. Its database is that of run r12 (commit
-`d633323`), the first in which every memory input has a buffer beside the memory, which cleared the
-one miss of release 1.0 (the slew at a data input of the preload memory). `make signoff` from a clean
-checkout of `c201480` (run r13) ends in `SIGNOFF PASS` with every one of our own checks passing, and
-`signoff run --release` from the release commit on the same results ends in `SIGNOFF PASS` too. The
-release commit differs from `c201480` only in documents, the wording of two pending rows under our
-own keys, one label of `scripts/area_growth.py` and `runs/signoff.csv`. Run r14 repeated
-`make signoff` from a clean checkout of `f67a5b0`, which records the release, and it also ends in
-`SIGNOFF PASS` (30 checks, the record compared) with our own checks passing. The figures below are
-from r13, and the runs are recorded in
-[runs/r12_memory_input_buffers.rst](runs/r12_memory_input_buffers.rst) and
-[runs/r13_release.rst](runs/r13_release.rst).
+`make signoff` from a clean checkout of `0b63101` (run r18) ends in `SIGNOFF PASS` with every one of
+our own checks passing, and the pending list is empty. That commit puts into the flow the ECO that
+keeps the clock wires and extracts in a session of its own, tried as run r17, which clears the one
+weakness that release 1.1 listed: 102 hold cells in the ECO instead of 365, and 4,305 um2 less cell
+area. The figures below are from r18, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst).
+The release run on these results has not been run yet.
 
-One known weakness of the flow stands in [signoff/pending](signoff/pending) under our own key, and
-it is not a miss of any check: the ECO routes the clock nets again with every other signal net, so
-hold keeps a wide margin there. Run r17 tried an ECO that keeps the clock wires
-([runs/r17_eco_clock_wires_kept.rst](runs/r17_eco_clock_wires_kept.rst)). A whole run of the
-sign-off command on its database ends in `SIGNOFF PASS`, with 4,305 um2 less cell area and
-+0.044 ns of hold, but the patch is not in the flow yet, and `make signoff` with our own checks has
-not run on it. The 100 ps setup margin before routing, listed there until run r15, costs no
-measurable area ([runs/r15_setup_margin_trial.rst](runs/r15_setup_margin_trial.rst)) and stays.
+Release 1.1 is commit `4248c60`, signed off on the database of run r12 (runs r13 and r14, recorded in
+[runs/r13_release.rst](runs/r13_release.rst)).
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.198 ns | r13 |
-| Fabric clock, setup | 20 ns, slack >= 0 | met | r13 |
-| Hold, fast corner | slack >= 0 | +0.066 ns (slow corner +0.265 ns) | r13 |
-| Reset recovery and removal | slack >= 0 | +1.333 ns (slow corner) and +0.170 ns (fast corner) | r13 |
-| Sample interval | 12 cycles | 12 cycles (bench figure) | r13 |
-| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r13 |
-| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r13 |
-| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r13 |
-| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r13 |
-| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r13 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met; the worst memory pin at 0.184 ns against 0.595 ns | r13 |
-| Static IR drop | within 3% per rail | 0.13% (VDD), 0.12% (VSS) | r13 |
-| Power at the workload | reported | 100.6 mW at the typical corner, 29.8 mW of it the clock network | r13 |
-| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 231 such connections | r13 |
-| Port-register clock arrival (own check) | spread within 300 ps | every group within 236 ps | r13 |
-| Routing and antennas | no marker, no open, no short | clean | r13 |
-| DRC | clean | clean, the kit's main and extra rules | r13 |
-| LVS | clean | clean | r13 |
+| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.203 ns | r18 |
+| Fabric clock, setup | 20 ns, slack >= 0 | met | r18 |
+| Hold, fast corner | slack >= 0 | +0.044 ns (slow corner +0.200 ns) | r18 |
+| Reset recovery and removal | slack >= 0 | +1.333 ns (slow corner) and +0.098 ns (fast corner) | r18 |
+| Sample interval | 12 cycles | 12 cycles (bench figure) | r18 |
+| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r18 |
+| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r18 |
+| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r18 |
+| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r18 |
+| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r18 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met; the worst memory pin at 0.184 ns against 0.595 ns | r18 |
+| Static IR drop | within 3% per rail | 0.11% (VDD), 0.12% (VSS) | r18 |
+| Power at the workload | reported | 100.3 mW at the typical corner, 29.8 mW of it the clock network | r18 |
+| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 230 such connections | r18 |
+| Port-register clock arrival (own check) | spread within 300 ps | every group within 236 ps | r18 |
+| Routing and antennas | no marker, no open, no short | clean | r18 |
+| DRC | clean | clean, the kit's main and extra rules | r18 |
+| LVS | clean | clean | r18 |
 
 ## Tools
 
