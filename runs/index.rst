@@ -198,3 +198,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 842,780
      - `r18 <r18_eco_in_flow.rst>`_
+   * - r19
+     - ``2b395f4`` (release 1.2)
+     - ``make signoff`` and the release run (both PASS), on r18's database
+     - +0.203
+     - 0
+     - +0.044 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 842,780
+     - `r19 <r19_release.rst>`_

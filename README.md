@@ -10,19 +10,21 @@ macros on IHP SG13G2, clocked at 140 MHz, with an AHB-Lite port on a 50 MHz fabr
 <img src="runs/r17_layout.png" alt="Layout of runs r17 and r18" width="400">
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and
-[doc/interface.rst](doc/interface.rst); the review of the plan is in
+[doc/interface.rst](doc/interface.rst). The review of the plan is in
 [doc/design_review.rst](doc/design_review.rst), verification in
 [doc/verification.rst](doc/verification.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). Runs are listed in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-`make signoff` from a clean checkout of `0b63101` (run r18) ends in `SIGNOFF PASS` with every one of
-our own checks passing, and the pending list is empty. That commit puts into the flow the ECO that
-keeps the clock wires and extracts in a session of its own, tried as run r17, which clears the one
-weakness that release 1.1 listed: 102 hold cells in the ECO instead of 365, and 4,305 um2 less cell
-area. The figures below are from r18, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst).
-The release run on these results has not been run yet.
+Release 1.2 is commit `2b395f4`, and it is signed off. `make signoff` from a clean checkout of that
+commit and `signoff run --release` on its results (run r19) both end in `SIGNOFF PASS` with the
+record compared, and every one of our own checks passes. The pending list is empty. The database is
+that of run r18, `make signoff` from a clean checkout of `0b63101`, which put into the flow the ECO
+that keeps the clock wires and extracts in a session of its own. That cleared the one weakness of
+release 1.1: the ECO now adds 102 hold cells instead of 365, for 4,305 um2 less cell area. The
+figures below are from r18 and r19, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst)
+and [runs/r19_release.rst](runs/r19_release.rst).
 
 Release 1.1 is commit `4248c60`, signed off on the database of run r12 (runs r13 and r14, recorded in
 [runs/r13_release.rst](runs/r13_release.rst)).
@@ -42,7 +44,7 @@ The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in th
 | Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r18 |
 | Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r18 |
 | Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r18 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met; the worst memory pin at 0.184 ns against 0.595 ns | r18 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met, with the worst memory pin at 0.184 ns against 0.595 ns | r18 |
 | Static IR drop | within 3% per rail | 0.11% (VDD), 0.12% (VSS) | r18 |
 | Power at the workload | reported | 100.3 mW at the typical corner, 29.8 mW of it the clock network | r18 |
 | Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 230 such connections | r18 |
@@ -53,8 +55,8 @@ The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in th
 
 ## Tools
 
-The project needs, as installed on the build machine: the `signoff` command (the project's sign-off;
-only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), the
+The project needs, as installed on the build machine: the `signoff` command (the project's sign-off,
+in which only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), the
 IHP SG13G2 kit (`PDK_ROOT`), Verilator, Icarus Verilog, KLayout, GNU make and Python 3 (standard
 library only).
 
@@ -64,10 +66,10 @@ library only).
 |---|---|
 | `make ci` | the test command: model self-test and case check, `signoff` lock, design, bench, coverage and mutants, and beside them the flow through placement with `signoff --early` and the floorplan check |
 | `make cases` | writes the bench cases in `tests/cases` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, stage by stage, in `build/flow`; a stage is redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, stage by stage, in `build/flow`, where a stage is redone only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed and routed design to the floorplan and scan targets |
-| `make lane-nets`, `port-clocks`, `scan-shift`, `xcheck` | our own checks: lane-to-tree routed length, clock arrival at the port registers, the scan shift through every chain, a four-state run after reset; each has a `-bad` target that must fail |
-| `make views`, `views-check` | the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode, timing reports), and their read-back; `views-check-bad` must fail |
+| `make lane-nets`, `port-clocks`, `scan-shift`, `xcheck` | our own checks: lane-to-tree routed length, clock arrival at the port registers, the scan shift through every chain, a four-state run after reset, each with a `-bad` target that must fail |
+| `make views`, `views-check` | the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode, timing reports), and their read-back. `views-check-bad` must fail |
 | `make pictures` | the layout picture and the placement picture by unit |
 | `make signoff` | every stage from the RTL to GDS, then the sign-off command, our own checks and the views, side by side |
 
