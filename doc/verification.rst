@@ -61,8 +61,9 @@ model writes now.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutation check catches 29 of 30 mutants over all modules and 18 of 20 in control
-logic. Three survivors were read and simulated one by one, and none changes an output at the ports:
+In runs r18 and r19 the sign-off command's mutation check catches 29 of 30 mutants over all modules and
+19 of 20 in control logic. Those two survivors and one from an earlier draw were read and simulated
+one by one, and none changes an output at the ports:
 
 .. list-table::
    :header-rows: 1
