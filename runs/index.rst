@@ -208,3 +208,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 842,780
      - `r19 <r19_release.rst>`_
+   * - r20
+     - ``2b395f4`` (release 1.2), empty build folder
+     - GDS, from synthesis; database identical to r18's
+     - +0.203 (ECO)
+     - 0
+     - +0.044 (ECO)
+     - 0 (global route)
+     - not checked (same database as r19)
+     - 842,780
+     - `r20 <r20_rebuild.rst>`_

@@ -22,9 +22,11 @@ commit and `signoff run --release` on its results (run r19) both end in `SIGNOFF
 record compared, and every one of our own checks passes. The pending list is empty. The database is
 that of run r18, `make signoff` from a clean checkout of `0b63101`, which put into the flow the ECO
 that keeps the clock wires and extracts in a session of its own. That cleared the one weakness of
-release 1.1: the ECO now adds 102 hold cells instead of 365, for 4,305 um2 less cell area. The
+release 1.1. The ECO now adds 102 hold cells instead of 365, for 4,305 um2 less cell area. The
 figures below are from r18 and r19, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst)
-and [runs/r19_release.rst](runs/r19_release.rst).
+and [runs/r19_release.rst](runs/r19_release.rst). Run r20 rebuilt the release from an empty build
+folder, and its database is identical to r18's
+([runs/r20_rebuild.rst](runs/r20_rebuild.rst)).
 
 Release 1.1 is commit `4248c60`, signed off on the database of run r12 (runs r13 and r14, recorded in
 [runs/r13_release.rst](runs/r13_release.rst)).
