@@ -19,14 +19,17 @@ The design is specified in [doc/specification.rst](doc/specification.rst) and
 
 Release 1.2 is commit `2b395f4`, and it is signed off. `make signoff` from a clean checkout of that
 commit and `signoff run --release` on its results (run r19) both end in `SIGNOFF PASS` with the
-record compared, and every one of our own checks passes. The pending list is empty. The database is
-that of run r18, `make signoff` from a clean checkout of `0b63101`, which put into the flow the ECO
-that keeps the clock wires and extracts in a session of its own. That cleared the one weakness of
-release 1.1. The ECO now adds 102 hold cells instead of 365, for 4,305 um2 less cell area. The
-figures below are from r18 and r19, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst)
-and [runs/r19_release.rst](runs/r19_release.rst). Run r20 rebuilt the release from an empty build
-folder, and its database is identical to r18's
-([runs/r20_rebuild.rst](runs/r20_rebuild.rst)).
+record compared, and every one of our own checks passes. The database is that of run r18,
+`make signoff` from a clean checkout of `0b63101`, which put into the flow the ECO that keeps the
+clock wires and extracts in a session of its own. That cleared the one weakness of release 1.1. The
+ECO now adds 102 hold cells instead of 365, for 4,305 um2 less cell area. The figures below are from
+r18 and r19, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst) and
+[runs/r19_release.rst](runs/r19_release.rst). Run r20 rebuilt the release from an empty build folder,
+and its database is identical to r18's ([runs/r20_rebuild.rst](runs/r20_rebuild.rst)).
+
+The pending list was empty at the release. It now holds one weakness of the flow under our own key,
+found by reading the ECO script after the release, and it is not a miss of any check. The ECO does
+not check that its corner copies of the SPEF were scaled, where the views script does.
 
 Release 1.1 is commit `4248c60`, signed off on the database of run r12 (runs r13 and r14, recorded in
 [runs/r13_release.rst](runs/r13_release.rst)).
