@@ -39,12 +39,12 @@ endef
 
 $(eval $(call stage_inputs,synth,design.json $(RTL) $(SDC) flow/config.mk))
 $(eval $(call stage_inputs,floorplan,flow/floorplan.mk flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl \
-  flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl))
+  flow/make_tracks.tcl flow/fastroute.tcl flow/set_rc.tcl flow/corners.tcl))
 $(eval $(call stage_inputs,place,flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/memory_buffers.tcl \
   flow/place_guard.tcl))
 $(eval $(call stage_inputs,cts,flow/cts.mk flow/post_cts.tcl flow/reset_tree.tcl))
 $(eval $(call stage_inputs,route,flow/route.mk))
-$(eval $(call stage_inputs,eco,flow/eco.mk flow/eco.tcl flow/eco_extract.tcl))
+$(eval $(call stage_inputs,eco,flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/corners.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -118,7 +118,7 @@ ci:
 ci-function: model-check function
 
 ci-layout: $(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory -j1 signoff-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j1 signoff-early check-floorplan check-floorplan-bad spef-scale-bad
 
 # Scan shift and four-state checks
 # scan-shift traces the chains of NETLIST (by default the final netlist, else one written from the
@@ -183,6 +183,21 @@ port-clocks-bad: $(PORT_CLOCKS_ODB)
 	    > $(PHYSCHECK)/port_clocks_bad.log 2>&1
 	grep '^damage\|^MISS\|^PORT CLOCKS' $(PHYSCHECK)/port_clocks_bad.log
 	grep -q '^MISS: dec on clk' $(PHYSCHECK)/port_clocks_bad.log
+
+# Corner copies of a SPEF
+# A copy whose capacitance unit line is '*C_UNIT 1 FF' must stop, and one in pF must scale.
+SCALE_SPEF = printf '%s\n' 'source flow/corners.tcl' \
+  'if {[catch {scale_spef $(1) slow $(2)} message]} {puts stderr $$message; exit 1}' | tclsh
+
+.PHONY: spef-scale-bad
+spef-scale-bad:
+	mkdir -p $(PHYSCHECK)
+	$(call SCALE_SPEF,tests/cases/spef_unit_pf.spef,$(PHYSCHECK)/spef_unit_pf_slow.spef)
+	grep '^\*C_UNIT 1.12 PF$$' $(PHYSCHECK)/spef_unit_pf_slow.spef
+	! $(call SCALE_SPEF,tests/cases/spef_unit_ff.spef,$(PHYSCHECK)/spef_unit_ff_slow.spef) \
+	    > $(PHYSCHECK)/spef_scale_bad.log 2>&1
+	cat $(PHYSCHECK)/spef_scale_bad.log
+	grep -q "no '\*C_UNIT 1.12 PF' line after scaling" $(PHYSCHECK)/spef_scale_bad.log
 
 # Pictures for the run records: the layout, and the placement by unit
 PICTURES := build/pictures

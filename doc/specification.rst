@@ -554,8 +554,10 @@ by -0.76 to +0.16 ns on them. The worst gaps were on slow nets of over 1.5 ns sl
 capacitance error moves the delay most.
 
 Two measures follow. The flow's estimates are scaled by corner as sign-off extracts and use the LEF's
-via resistance (``flow/set_rc.tcl``). Repair before routing keeps 100 ps of setup margin and 30 ps of
-hold margin for the spread between estimate and extraction. After detailed routing, the ECO stage
+via resistance (``flow/set_rc.tcl``). The scale of each corner is written once (``flow/corners.tcl``)
+for the estimates, the ECO and the hand-off views, and a corner copy of a SPEF whose unit line was not
+replaced stops the run. Repair before routing keeps 100 ps of setup margin and 30 ps of hold margin
+for the spread between estimate and extraction. After detailed routing, the ECO stage
 (``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
 setup and hold misses against those parasitics with 30 ps and 50 ps of margin. On run r05's routed
 database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).

@@ -10,16 +10,17 @@ set block [ord::get_db_block]
 # Extracted parasitics by corner
 # The extraction runs in an openroad session of its own. Run in this session,
 # it drops the router's patches from the wires that the ECO keeps, and the
-# router then fails on them (r16). The extraction is nominal. Each corner's copy
-# scales its capacitance unit as sign-off does (12% up at the slow corner, down
-# at the fast one).
+# router then fails on them (r16). The extraction is nominal, and each corner's
+# copy scales its capacitance unit.
+source $::env(GAVARNIE_FLOW)/corners.tcl
+
 proc read_extracted {odb stem} {
   set nominal $::env(RESULTS_DIR)/$stem.spef
   exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$nominal \
     openroad -no_init -exit -threads 1 $::env(GAVARNIE_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach corner [dict keys $::corner_scales] {
     set scaled $::env(RESULTS_DIR)/${stem}_$corner.spef
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $scaled
+    scale_spef $nominal $corner $scaled
     read_spef -corner $corner $scaled
   }
 }

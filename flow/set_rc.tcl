@@ -1,9 +1,8 @@
 # Layer and via parasitics by corner
 
-# Sign-off extracts the slow corner with 12% more capacitance than nominal and
-# the fast corner with 12% less. The platform's estimates are nominal, so they
-# are scaled here for each corner, or repair stops short at the slow corner.
-set corner_scales {slow 1.12 fast 0.88}
+# The platform's estimates are nominal, so they are scaled here for each
+# corner as sign-off extracts it, or repair stops short at the slow corner.
+source [file join [file dirname [info script]] corners.tcl]
 
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_lines [split [read $platform_rc] \n]
@@ -19,7 +18,7 @@ foreach line $platform_lines {
     $command {*}$flags {*}$values
     continue
   }
-  foreach {corner scale} $corner_scales {
+  foreach {corner scale} $::corner_scales {
     set scaled [dict replace $values -capacitance [expr {[dict get $values -capacitance] * $scale}]]
     $command -corner $corner {*}$flags {*}$scaled
   }

@@ -16,14 +16,13 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 
 # Parasitics
 # The extraction is nominal and runs once, in the slow functional session,
-# which must come first. Each corner's copy scales the capacitance unit as
-# sign-off does (12% up at the slow corner, down at the fast one).
+# which must come first. Each corner's copy scales the capacitance unit.
+source flow/corners.tcl
 if {$corner eq "slow" && $mode eq "func"} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $views/gavarnie_ec_typ.spef
-  foreach {scaled scale} {slow 1.12 fast 0.88} {
-    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $views/gavarnie_ec_typ.spef > $views/gavarnie_ec_$scaled.spef
-    exec grep -q "^\\*C_UNIT $scale PF\$" $views/gavarnie_ec_$scaled.spef
+  foreach scaled [dict keys $::corner_scales] {
+    scale_spef $views/gavarnie_ec_typ.spef $scaled $views/gavarnie_ec_$scaled.spef
   }
 }
 read_spef $views/gavarnie_ec_$corner.spef

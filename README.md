@@ -27,9 +27,11 @@ r18 and r19, recorded in [runs/r18_eco_in_flow.rst](runs/r18_eco_in_flow.rst) an
 [runs/r19_release.rst](runs/r19_release.rst). Run r20 rebuilt the release from an empty build folder,
 and its database is identical to r18's ([runs/r20_rebuild.rst](runs/r20_rebuild.rst)).
 
-The pending list was empty at the release. It now holds one weakness of the flow under our own key,
-found by reading the ECO script after the release, and it is not a miss of any check. The ECO does
-not check that its corner copies of the SPEF were scaled, where the views script does.
+The pending list was empty at the release, and it is empty now. One weakness of the flow, found by
+reading the ECO script after the release, was fixed after it. The ECO did not check that its corner
+copies of the SPEF were scaled. The scale of each corner is now written once, and a corner copy whose
+unit line was not replaced stops the run. That change reruns the flow from the floorplan, and it has
+not yet been through `make signoff`.
 
 Release 1.1 is commit `4248c60`, signed off on the database of run r12 (runs r13 and r14, recorded in
 [runs/r13_release.rst](runs/r13_release.rst)).
@@ -75,6 +77,7 @@ library only).
 | `make check-floorplan` | holds the placed and routed design to the floorplan and scan targets |
 | `make lane-nets`, `port-clocks`, `scan-shift`, `xcheck` | our own checks: lane-to-tree routed length, clock arrival at the port registers, the scan shift through every chain, a four-state run after reset, each with a `-bad` target that must fail |
 | `make views`, `views-check` | the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode, timing reports), and their read-back. `views-check-bad` must fail |
+| `make spef-scale-bad` | a corner copy of a SPEF must scale a unit line in pF and stop on one in fF (run in `make ci`) |
 | `make pictures` | the layout picture and the placement picture by unit |
 | `make signoff` | every stage from the RTL to GDS, then the sign-off command, our own checks and the views, side by side |
 
