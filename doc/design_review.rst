@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it. A second reading of the plan later added the cases S1 to S5. Each row gives the failing
-case, its severity, the fix now in the specification, and the bench case or run that covers it. Bench
-cases are the folders of ``tests/cases``.
+case, its severity, the fix now in the specification, and the testbench case or run that covers it.
+Testbench cases are the folders of ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ cases are the folders of ``tests/cases``.
        discarded, and the transmit index is corrected to the symbol index with a sticky flag.
      - ``decisions``, ``core_reset``, ``transmit``
    * - R2
-     - A fabric reset alone handed the default configuration to the running core, so with ``D = 600`` the
-       echo was no longer cancelled after an ``hresetn`` pulse.
+     - A fabric reset alone handed the default configuration to the running core. With ``D = 600`` the
+       echo was then no longer cancelled after an ``hresetn`` pulse.
      - high
      - Configuration and status live in the core domain only, behind a four-phase handshake.
      - ``fabric_reset``
@@ -33,8 +33,8 @@ cases are the folders of ``tests/cases``.
      - Toggle-synchronized commands replayed or lost a preload after a core reset, and a fabric reset during
        a snapshot cleared busy while the core still wrote, so a read returned a torn set with OKAY.
      - high
-     - Four-phase request and acknowledge. Windows blocked while the request or the synchronized busy
-       level is set. A core reset aborts the command and sets ``CORE_RESET``.
+     - A four-phase request and acknowledge is used. The windows are blocked while the request or the
+       synchronized busy level is set. A core reset aborts the command and sets ``CORE_RESET``.
      - ``core_reset``, ``fabric_reset``
    * - R4
      - An AHB write in the first cycle after ``hresetn`` rose was lost behind a reset synchronizer.
@@ -49,8 +49,8 @@ cases are the folders of ``tests/cases``.
      - One adder forms ``S = (1024r + 512) - T``, and both ``eq`` and ``d`` come from it.
      - ``slicer``, model self-test
    * - R6
-     - The update multiplied the error by the odd factor instead of the level, so steps 12 to 15 never
-       moved a tap.
+     - The update multiplied the error by the odd factor instead of the level, and steps 12 to 15
+       therefore never moved a tap.
      - high
      - The update multiplies ``e10`` by the level ``L``.
      - ``steps``, model self-test
@@ -62,8 +62,8 @@ cases are the folders of ``tests/cases``.
        update adds nothing.
      - ``preload_snapshot``
    * - R8
-     - The update windows stopped shifting in passes without an update, so after a snapshot each regressor
-       was 20 symbols stale.
+     - The update windows stopped shifting in passes without an update. After a snapshot each
+       regressor was therefore 20 symbols stale.
      - high
      - Both windows shift in every sample pass.
      - ``snapshot_adapt``
@@ -74,8 +74,8 @@ cases are the folders of ``tests/cases``.
      - Address-phase signals reach the ``hreadyout`` and ``hresp`` flops through decode logic.
      - ``ahb``, bench protocol assertions
    * - R10
-     - The pass start crossed two registers on its way to the lanes, so the decision came a cycle past the
-       latency limit.
+     - The pass start crossed two registers on its way to the lanes, which put the decision a cycle
+       past the latency limit.
      - high
      - The pass start leaves the ``rx_valid`` acceptance flop as a buffered net with no further register.
      - ``workload`` (figure ``decision_latency_cycles``), placed timing of the pass-start net
@@ -87,7 +87,8 @@ cases are the folders of ``tests/cases``.
    * - R12
      - A preload or snapshot with no receive traffic never finished, because passes ran only on samples.
      - medium
-     - A ``RUN`` bit. With ``RUN`` cleared the command runs its own rotate-only passes.
+     - A ``RUN`` bit is added. With ``RUN`` cleared, the command runs rotate-only passes without
+       samples.
      - ``preload_snapshot``
    * - S1
      - One lost ``tx_valid`` left the transmit index one behind for good, inside the tolerance of the
@@ -98,8 +99,8 @@ cases are the folders of ``tests/cases``.
        index ``sigma`` counts dropped samples, so the history stays aligned after an overrun.
      - ``transmit``
    * - S2
-     - ``RUN`` set in the middle of a rotate-only pass let a sample start a new pass, so the rings turned
-       17 steps instead of 12 and every tap met the regressor five places away.
+     - ``RUN`` set in the middle of a rotate-only pass let a sample start a new pass. The rings then
+       turned 17 steps instead of 12, and every tap met the regressor five places away.
      - high
      - A change of ``RUN`` takes effect only between passes or at the last step of a pass.
      - ``preload_snapshot``
@@ -124,12 +125,21 @@ cases are the folders of ``tests/cases``.
        synchronizer, then complete with OKAY or ERROR.
      - ``fabric_reset``
 
-Not adopted: holding a sample that arrives 11 cycles after the previous one. The receive strobe is the
-10.76 MHz symbol strobe retimed to ``clk``, so its spacing is 12 to 14 cycles. A shorter one is a fault,
-dropped and flagged.
+Holding a sample that arrives 11 cycles after the previous one was not adopted. The receive strobe is
+the 10.76 MHz symbol strobe retimed to ``clk``, so its spacing is 12 to 14 cycles. A shorter spacing
+is a fault, and the sample is dropped and flagged.
 
-Checked and held: the outline near 1,750 by 1,400 um at 46% utilization with the four macros, the
-keep-out and the pins on their edges; the memory read into its first flop with about 1 ns of slack; the
-lane accumulate and the tree adders in one cycle each; about 300 nets into the centre; a static drop near
-0.3% with straps fed at both ends; the widths and depths of every format and memory; the 252-tap cap at
-17 canceller lanes.
+The review found no fault in these budgets of the plan, which it worked through with the plan's
+figures:
+
+* the outline of about 1,750 by 1,400 um at 46% utilization, with the four macros, the keep-out and
+  the pins on their edges
+* the memory read into its first flip-flop, with about 1 ns of slack
+* the lane accumulate and the tree adders, in one cycle each
+* about 300 nets into the centre
+* a static drop near 0.3% with straps fed at both ends
+* the widths and depths of every format and memory
+* the cap of 252 taps at 17 canceller lanes
+
+The design later took twelve canceller lanes and an outline of 1,611.36 by 1,288.98 um, both derived
+from the first synthesis in the specification.

@@ -1,7 +1,9 @@
 Gavarnie-EC interface
 =====================
 
-This is what is seen at the ports and registers of ``gavarnie_ec``. The function behind it is in the
+``gavarnie_ec`` takes receive samples, transmit symbols and trellis decoder decisions on ``clk`` and
+returns equalized samples and decisions on the same clock. Configuration, status and the tap memories
+are reached through an AHB-Lite slave on ``hclk``. The function of the block is given in the
 specification. Edges are rising edges of the port's clock, and a strobe is a cycle in which a valid
 input is high when sampled.
 
@@ -118,24 +120,25 @@ Ports
      -
      - chain outputs, low in functional mode until the chains are stitched
 
-``hburst`` and ``hprot`` are not used and are not ports. Every input but the AHB address phase is
-registered at its edge, and every output comes straight from a flip-flop.
+``hburst`` and ``hprot`` are not used and are not ports of the block. All inputs except the AHB
+address phase are registered at their edge, and all outputs come straight from flip-flops.
 
 Sample and symbol streams
 -------------------------
 
 A sample strobe that arrives at least 12 cycles after the last accepted one opens a slot. The result
-appears five cycles after the strobe: ``rx_valid`` high in cycle ``k`` gives ``eq_valid`` high in
-cycle ``k + 5``, with ``eq_sample`` and ``eq_decision`` changing in that cycle and held until the next
-result. A strobe 1 to 11 cycles after an accepted one is dropped and sets ``OVERRUN``. While ``RUN`` is
-0, or while the core is in reset, sample strobes are ignored and produce nothing.
+appears five cycles after the strobe. With ``rx_valid`` high in cycle ``k``, ``eq_valid`` is high in
+cycle ``k + 5``, and ``eq_sample`` and ``eq_decision`` change in that cycle and are held until the
+next result. A strobe 1 to 11 cycles after an accepted one is dropped and sets ``OVERRUN``. While
+``RUN`` is 0, or while the core is in reset, sample strobes are ignored and produce nothing.
 
 Transmit strobes may arrive at any spacing of 12 cycles or more, in any phase to the sample strobes.
 Their handling (gap insertion and slip correction) is given in the specification, section Indices.
 
-Decision strobes are attributed to slots as the specification gives: from edge 6 of slot ``n`` to
-edge 5 of slot ``n + 1``. Edge ``j`` of a slot ends cycle ``k + j`` when ``rx_valid`` is high in cycle
-``k``. The early decision for tap 13 is on time when it is sampled at edge 6 to 10 of its slot.
+Decision strobes are attributed to slots as given in the specification, section Indices. A decision
+strobe sampled from edge 6 of slot ``n`` to edge 5 of slot ``n + 1`` belongs to sample ``n``. Edge
+``j`` of a slot ends cycle ``k + j`` when ``rx_valid`` is high in cycle ``k``. The early decision for
+tap 13 is on time when it is sampled at edge 6 to 10 of its slot.
 
 .. list-table:: Example at the shortest spacing, sample ``n`` with ``rx_valid`` high in cycle ``k``
    :header-rows: 1
@@ -151,7 +154,7 @@ edge 5 of slot ``n + 1``. Edge ``j`` of a slot ends cycle ``k + j`` when ``rx_va
    * - ``k + 6`` to ``k + 10``
      - an early decision strobe here is on time for ``de(n - 12)``
    * - ``k + 11``
-     - an early strobe here is late: taps 14 to 48 get it, tap 13 used ``d(n - 12)``
+     - an early strobe here is late. Taps 14 to 48 get it, and tap 13 has used ``d(n - 12)``
    * - ``k + 12``
      - next ``rx_valid``. An early strobe in this cycle is sampled at edge 0 of slot ``n + 1`` and is
        discarded
@@ -161,10 +164,10 @@ edge 5 of slot ``n + 1``. Edge ``j`` of a slot ends cycle ``k + j`` when ``rx_va
 Registers
 ---------
 
-Registers sit in the core domain and are reached through a handshake, so every access takes wait
-states (typically four to six ``hclk`` cycles). Only 32-bit accesses (``hsize = 2``) to word addresses
-are legal. Any other size, an address in no region, a write to a read-only place, and every register
-access while the core is in reset get an ERROR response and change nothing.
+The registers are in the core domain and are reached through a handshake. Each access therefore takes
+wait states (typically four to six ``hclk`` cycles). Only 32-bit accesses (``hsize = 2``) to word
+addresses are legal. Any other size, an address in no region, a write to a read-only location, and any
+register access while the core is in reset get an ERROR response and change nothing.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -196,8 +199,8 @@ access while the core is in reset get an ERROR response and change nothing.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. Other bits read 0. ``RUN`` is set after reset,
-       so the block accepts samples at once. Software clears it to preload before traffic.
+     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. Other bits read 0. ``RUN`` is set after
+       reset, and the block accepts samples at once. Software clears it to preload before traffic.
    * - 0x004
      - ``DELAY``
      - RW
@@ -224,9 +227,9 @@ access while the core is in reset get an ERROR response and change nothing.
      - 0
      - bits 15:0 the sample index ``n`` of the next accepted sample, modulo 65,536
 
-The flags are sticky and set as the specification gives. ``CORE_RESET`` is set by every core reset,
-including the first, so software can tell that a command was aborted or the configuration lost.
-``BUSY`` is 1 from the cycle the core takes a command until the last lane of it has been moved.
+The flags are sticky and are set as given in the specification. ``CORE_RESET`` is set by every core
+reset, including the first, so software can tell that a command was aborted or the configuration lost.
+``BUSY`` is 1 from the cycle in which the core takes a command until its last lane has been moved.
 
 Register writes take effect in the core in the order they were issued on the bus. A command is taken
 by the core before its write completes on the bus, and its first pass is the first pass that starts
@@ -235,13 +238,13 @@ after that.
 Tap windows
 -----------
 
-Word ``i`` of either window holds tap ``i``: canceller tap ``k = i`` for ``i`` below
-``12 * CANCEL_LANES`` (144), feedback tap ``j = i - 143`` from 144 to 191. A preload uses bits 17:0 of
+Word ``i`` of either window holds tap ``i``. Words below ``12 * CANCEL_LANES`` (144) hold canceller
+tap ``k = i``, and words 144 to 191 hold feedback tap ``j = i - 143``. A preload uses bits 17:0 of
 each word. A snapshot writes each tap sign-extended to 32 bits. Words 192 to 255 are never read by the
 core, and snapshot words 192 to 255 are never written, so they read as whatever the memory holds.
 
-The windows are the fabric's own memory ports, so they work while the core is in reset. Each window
-access has wait states (reads two, writes none), and accesses complete in bus order: a read after a
+The windows use the fabric-side ports of the memories and therefore work while the core is in reset.
+Window reads take two wait states and writes none. Accesses complete in bus order, so a read after a
 write to the same word returns the written data.
 
 .. list-table:: Where requests meet
@@ -281,10 +284,10 @@ AHB-Lite timing
 ---------------
 
 A transfer is a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high. IDLE and BUSY transfers get a
-zero-wait OKAY. An ERROR takes two cycles, ``hresp`` high with ``hreadyout`` low and then with
-``hreadyout`` high. Address-phase signals reach the ``hreadyout`` and ``hresp`` flip-flops through
-decode logic, and every output comes from a flip-flop. While ``hresetn`` is low, ``hreadyout`` is high,
-``hresp`` low and transfers are ignored. The first transfer after ``hresetn`` rises is accepted.
+zero-wait OKAY. An ERROR response takes two cycles, first with ``hresp`` high and ``hreadyout`` low,
+then with both high. Address-phase signals reach the ``hreadyout`` and ``hresp`` flip-flops through
+decode logic. While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and transfers are
+ignored.
 
 Resets
 ------

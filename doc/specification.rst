@@ -1,31 +1,28 @@
 Gavarnie-EC specification
 =========================
 
-Gavarnie-EC removes the repeater's own transmitted signal from its receive samples and equalizes what
+Gavarnie-EC removes the transmitted signal of the repeater from its receive samples and equalizes what
 is left. Lanes of twelve taps hold their taps in register rings and multiply them by 3-bit symbols
 with shifts and adds. Twelve canceller lanes (``CANCEL_LANES``) see the transmitted symbols behind a
 programmable bulk delay, and four feedback lanes see past decisions. A tree adds the lane sums, the
-total is subtracted from the sample, and the result is sliced. Every tap adapts by LMS once the
-trellis decoder's final decision for that symbol arrives.
+total is subtracted from the sample, and the result is sliced. Each tap adapts by LMS once the final
+decision of the trellis decoder for that symbol arrives.
 
 The block is one flat SystemVerilog design, ``gavarnie_ec``, hardened on IHP SG13G2 at 140 MHz. The
-ports, registers and memory windows are given in the interface specification. This document gives
-the function, the schedule, the memories, clocking and resets, and the floorplan.
+ports, registers and memory windows are given in the interface specification.
 
 Size
 ----
 
 The first synthesis, at 16 canceller lanes, gave 40,963 standard cells with buffers and ties aside,
-about 1,920 for each canceller lane with its share of the tree. Twelve canceller lanes come nearest the
-planned 33,000 cells, at about 33,300, so ``CANCEL_LANES`` is 12. The canceller then spans 144 taps,
-13.4 us at 10.76 MS/s, and the feedback equalizer 48 taps. The count and the choice are recorded in
-the run records.
+about 1,920 for each canceller lane with its share of the tree. Twelve canceller lanes, at about
+33,300 cells, come nearest the planned 33,000, and ``CANCEL_LANES`` is therefore 12. The canceller
+then spans 144 taps (13.4 us at 10.76 MS/s), and the feedback equalizer spans 48 taps. The count and
+the choice are recorded in the run records.
 
 The RTL is frozen at commit ``adc6110``, after run r07 passed setup and showed no miss that needs an
-RTL change. At the freeze the netlist holds 741,832 um2 of standard cells at floorplan, scan flip-flops
-included, in the fixed outline of 1,611.36 by 1,288.98 um, which is 45.61% starting utilization. From
-the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its
-commit message and its run record.
+RTL change. From the freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message and its run record.
 
 Number formats
 --------------
@@ -61,67 +58,69 @@ The reference model (``model/``) and the RTL agree bit for bit on these formats.
        ``R = 0`` for ``step`` 0
 
 ``>>`` is an arithmetic shift (floor division by a power of two). ``sat14`` and ``sat18`` saturate to
-the two's complement range of 14 and 18 bits. ``f(m)`` is the final decision for symbol ``m``, and ``x``
-is the tap's update regressor for symbol ``m``. Because ``e`` lies within -8640 and 8639, ``e10`` always
-fits 10 bits, and ``e10 * L(x)`` fits 19 bits.
+the two's complement range of 14 and 18 bits. ``f(m)`` is the final decision for symbol ``m``, and
+``x`` is the tap's update regressor for symbol ``m``. Because ``e`` lies between -8640 and 8639,
+``e10`` always fits 10 bits, and ``e10 * L(x)`` fits 19 bits.
 
 Sums and the decision come from one adder. For example, ``r = 128`` and ``T = 256`` give
-``S = 131,328``, so ``eq = 128`` and ``d = 5``. With ``T = 513`` the sum falls to 131,071, just below
-the threshold, and ``eq`` is 127 and ``d`` is 4. Because both come from ``S``, ``eq`` and ``d`` always
-change together.
+``S = 131,328``, which yields ``eq = 128`` and ``d = 5``. With ``T = 513`` the sum falls to 131,071,
+just below the threshold, and ``eq`` is 127 and ``d`` is 4. Because both come from ``S``, ``eq`` and
+``d`` always change together.
 
 Indices
 -------
 
-Every accepted sample opens a slot, and its sample index ``n`` counts accepted samples since the core
-reset, from 0. The symbol index ``sigma`` counts every ``rx_valid`` strobe taken while ``run`` is
-active, accepted or dropped, so ``sigma(n) = n`` until a sample is dropped. It addresses the transmit
-history, which therefore stays aligned with the receive stream after an overrun.
+Each accepted sample opens a slot. Its sample index ``n`` counts the accepted samples since the core
+reset, starting from 0. The symbol index ``sigma`` counts each ``rx_valid`` strobe taken while ``run``
+is active, whether accepted or dropped, and ``sigma(n) = n`` until a sample is dropped. Because
+``sigma`` addresses the transmit history, the history stays aligned with the receive stream after an
+overrun.
 
 Decisions are indexed by the slot in which they arrive. ``eq_valid`` for sample ``n`` is high in the
-cycle after edge 4 of its slot, so the decoder sees it at edge 5. A decision strobe sampled at any edge
-from edge 6 of slot ``n`` up to edge 5 of the next slot belongs to sample ``n``, and is taken as the
-early decision ``de(n - 12)`` or the final decision ``f(n - 192)``. While no later sample arrives, the
-window stays open. Indices below zero are
-discarded without a flag, as are strobes before the first sample after a core reset. Only the first
-strobe of each kind for an index counts. Later ones are ignored and set ``EXTRA_DECISION``.
+cycle after edge 4 of its slot, so the decoder sees it at edge 5. A decision strobe sampled at any
+edge from edge 6 of slot ``n`` up to edge 5 of the next slot belongs to sample ``n``, and is taken as
+the early decision ``de(n - 12)`` or the final decision ``f(n - 192)``. The window stays open while no
+later sample arrives. Indices below zero are discarded without a flag, as are strobes before the first
+sample after a core reset. Only the first strobe of each kind for an index counts. Later ones are
+ignored and set ``EXTRA_DECISION``.
 
 The transmit index ``t`` is the index at which the next transmit symbol will be written. It starts at
-0 after a core reset and advances by one for every ``tx_valid`` strobe and for every inserted symbol.
+0 after a core reset and advances by one for each ``tx_valid`` strobe and for each inserted symbol.
 Two rules keep it aligned with ``sigma``:
 
 * Gap. When 20 clock cycles pass after a transmit symbol with no further ``tx_valid``, a missing
-  symbol (level 0) is written at ``t`` in the cycle of the 20th edge, ``t`` advances, and ``TX_GAP`` is
-  set. The gap count then restarts, so a stopped modulator inserts one symbol every 20 cycles. Nothing
-  is inserted before the first strobe after a core reset. A single lost strobe at the usual spacing of
-  12 to 14 cycles is thus replaced by a level-0 symbol and the alignment is kept. A strobe sampled at
-  the 20th edge itself prevents the insertion.
-* Slip. At every slot start, ``t`` as it stood before that edge is compared with ``sigma`` of the new
-  sample, and a transmit strobe sampled at the same edge is written after the comparison. Where ``t - sigma`` is
-  below -1 or above +1, ``t`` is set to ``sigma`` and ``TX_SLIP`` is set. A forward correction also
-  sets the history floor to the new ``t``, and every symbol below the floor reads as missing. One
-  cycle of jitter between the two strobes leaves ``t - sigma`` at 0 or 1 and moves nothing.
+  symbol (level 0) is written at ``t`` in the cycle of the 20th edge, ``t`` advances, and ``TX_GAP``
+  is set. A strobe sampled at the 20th edge itself prevents the insertion. The gap count then
+  restarts, and a stopped modulator inserts one symbol every 20 cycles. Nothing is inserted before the
+  first strobe after a core reset. A single lost strobe at the usual spacing of 12 to 14 cycles is
+  thus replaced by a level-0 symbol, and the alignment is kept.
+* Slip. At each slot start, the value of ``t`` before that edge is compared with ``sigma`` of the new
+  sample. A transmit strobe sampled at the same edge is written after the comparison. Where
+  ``t - sigma`` is below -1 or above +1, ``t`` is set to ``sigma`` and ``TX_SLIP`` is set. A forward
+  correction also sets the history floor to the new ``t``, and any symbol below the floor reads as
+  missing. One cycle of jitter between the two strobes leaves ``t - sigma`` at 0 or 1 and moves
+  nothing.
 
 The history value at index ``i``, ``H[i]``, is the last symbol written at ``i`` since the core reset,
-or missing where ``i`` is negative or below the floor. The memory holds 2,048 symbols, so this holds as
-long as ``t`` has not run more than 854 symbols ahead of ``sigma`` before a backward correction, which
-only a modulator running for thousands of symbols while ``RUN`` is 0 can do. The bulk delay ``D`` (16 to 1,000) is read at
-each slot start.
+or missing where ``i`` is negative or below the floor. The memory holds 2,048 symbols. This definition
+therefore holds as long as ``t`` has not run more than 854 symbols ahead of ``sigma`` before a
+backward correction. Only a modulator that runs for thousands of symbols while ``RUN`` is 0 can get
+that far ahead. The bulk delay ``D`` (16 to 1,000) is read at each slot start.
 
 Filter and regressors
 ---------------------
 
 The pass of slot ``n`` forms the total ``T(n+1)`` for the next accepted sample. Its two new history
 values are read one slot ahead, at the start of slot ``n - 1``, because a memory read does not fit
-between a sample's edge 0 and its first step. They are the filter symbol
+between edge 0 of a sample and its first step. They are the filter symbol
 ``v(n) = H[sigma(n-1) + 2 - D]`` and the update symbol ``u(n) = H[sigma(n-1) - 193 - D]``, with ``D``
-and the history floor as they stand after the corrections of that slot start. ``v(0)`` and ``u(0)`` are
-missing. Without a dropped sample ``sigma(n-1) + 1 = sigma(n)``, so these are ``H[sigma(n) + 1 - D]``
-and ``H[sigma(n) - 194 - D]``. Each regressor window is a shift register that moves one
-place per sample pass, so canceller tap ``k`` (0 to ``12 * CANCEL_LANES - 1``) uses ``v(n - k)`` in the
-filter and ``u(n - k)`` in the update, with values from before the core reset taken as missing. With no
-dropped sample and a fixed ``D`` this is ``s(n + 1 - D - k)`` for the filter and ``s(m - D - k)`` for the
-update of symbol ``m = n - 194``.
+and the history floor as they stand after the corrections of that slot start. ``v(0)`` and ``u(0)``
+are missing. Without a dropped sample, ``sigma(n-1) + 1 = sigma(n)`` and the two symbols are
+``H[sigma(n) + 1 - D]`` and ``H[sigma(n) - 194 - D]``. Each regressor window is a shift register that
+moves one place per sample pass. Canceller tap ``k`` (0 to ``12 * CANCEL_LANES - 1``) therefore uses
+``v(n - k)`` in the filter and ``u(n - k)`` in the update, and values from before the core reset are
+taken as missing. With no dropped sample and a fixed ``D``, this is ``s(n + 1 - D - k)`` for the
+filter and ``s(m - D - k)`` for the update of symbol ``m = n - 194``.
 
 Feedback tap ``j`` (1 to 48) uses in the pass of slot ``n``:
 
@@ -133,7 +132,7 @@ Feedback tap ``j`` (1 to 48) uses in the pass of slot ``n``:
      - Filter regressor
      - Update regressor
    * - 1 to 12
-     - ``d(n + 1 - j)``, the block's own decision
+     - ``d(n + 1 - j)``, the slicer decision
      - ``f(n - 194 - j)``
    * - 13
      - ``de(n - 12)`` if it was on time, else ``d(n - 12)``
@@ -142,45 +141,45 @@ Feedback tap ``j`` (1 to 48) uses in the pass of slot ``n``:
      - ``de(n + 1 - j)`` if it was taken at all, else ``d(n + 1 - j)``
      - ``f(n - 194 - j)``
 
-A missing final decision counts as level 0. An early decision is on time when its strobe is sampled
-at edge 6 to 10 of its slot. One sampled after edge 10 but before the next sample's edge 0 is
-late: it sets ``EARLY_LATE``, tap 13 has already used ``d(n - 12)``, and the late value still replaces
-it for taps 14 to 48. A strobe sampled at or after the next sample's edge 0 is discarded and sets
-``EARLY_LATE``, and it still counts as the strobe for its index. Where no early strobe arrives for an
-index of 0 or more by the next sample's edge 0, ``EARLY_MISSING`` is set and the block's own decision
+A missing final decision counts as level 0. An early decision is on time when its strobe is sampled at
+edge 6 to 10 of its slot. A strobe sampled after edge 10 but before edge 0 of the next sample is late.
+It sets ``EARLY_LATE``, and although tap 13 has already used ``d(n - 12)``, the late value still
+replaces it for taps 14 to 48. A strobe sampled at or after edge 0 of the next sample is discarded and
+sets ``EARLY_LATE``. It still counts as the strobe for its index. Where no early strobe arrives for an
+index of 0 or more by edge 0 of the next sample, ``EARLY_MISSING`` is set and the slicer decision
 stands in everywhere. Feedback regressors of negative index are missing.
 
 The total is exact:
 
 ``T(n+1) = sum over canceller taps of w * o(v(n - k)) + sum over feedback taps of w * o(regressor)``
 
-where ``w`` is each tap's value at the start of the pass. Before the first sample pass after a core
-reset ``T`` is 0, and a rotate-only pass (below) leaves ``T`` as it was.
+where ``w`` is the value of each tap at the start of the pass. Before the first sample pass after a
+core reset, ``T`` is 0, and a rotate-only pass (below) leaves ``T`` as it was.
 
 Adaptation
 ----------
 
-The final decision taken in slot ``n`` is ``f(m)`` with ``m = n - 192``. The block reads ``eq(m)`` from
-the delay memory, forms ``e10``, and applies the update in the pass of slot ``n + 2``. That pass adds
-to each tap the increment of its own update regressor, after using the tap's old value in the sum.
-``ADAPT`` is read at the start of that pass, and ``STEP`` one edge earlier, because the increments pass a
-register of their own. No update is applied in the pass of slot
-``n + 2`` when any of these holds:
+The final decision taken in slot ``n`` is ``f(m)`` with ``m = n - 192``. The block reads ``eq(m)``
+from the delay memory, forms ``e10``, and applies the update in the pass of slot ``n + 2``. That pass
+adds to each tap the increment for its update regressor, after the old tap value has been used in the
+sum. ``ADAPT`` is read at the start of that pass and ``STEP`` one edge earlier, because the increments
+pass through a separate register. No update is applied in the pass of slot ``n + 2`` when any of these
+holds:
 
 * ``ADAPT`` is 0,
 * slot ``n`` took no final decision (``FINAL_MISSING`` is set if ``m`` is 0 or more, when the window
   closes at edge 5 of the next slot),
 * ``m`` is negative,
-* a preload or a snapshot is in progress (adaptation pauses for every pass of the command).
+* a preload or a snapshot is in progress (adaptation pauses for all passes of the command).
 
-A pass without an update leaves every tap unchanged.
+A pass without an update leaves all taps unchanged.
 
 Schedule
 --------
 
 Samples must be at least 12 cycles apart. Edge 0 of a slot is the clock edge that samples an accepted
-``rx_valid``. A strobe sampled 1 to 11 edges after an accepted sample is dropped, advances ``sigma`` and
-sets ``OVERRUN``. Every lane runs one pass of 12 steps, at edges 1 to 12, for every accepted sample.
+``rx_valid``. A strobe sampled 1 to 11 edges after an accepted sample is dropped, advances ``sigma``
+and sets ``OVERRUN``. Each lane runs one pass of 12 steps, at edges 1 to 12, for each accepted sample.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +194,12 @@ sets ``OVERRUN``. Every lane runs one pass of 12 steps, at edges 1 to 12, for ev
        buffered net with no further register.
    * - 1 to 12
      - ring gates
-     - Lane passes for sample ``n + 1``. Feedback lane 0 takes tap 1 last (it needs ``d(n)``), feedback
-       lane 1 takes tap 13 last (it needs ``de(n - 12)``).
+     - Lane passes for sample ``n + 1``. Feedback lane 0 takes tap 1 last (it needs ``d(n)``).
+       Feedback lane 1 takes tap 13 last (it needs ``de(n - 12)``).
    * - 3
      - tree final register
-     - ``T(n)`` from the previous slot meets sample ``n``. Subtract, round, saturate and slice in one stage.
+     - ``T(n)`` from the previous slot meets sample ``n``. Subtraction, rounding, saturation and
+       slicing take one stage.
    * - 4
      - slicer register
      - ``eq(n)`` and ``d(n)`` registered and driven on ``eq_sample``, ``eq_decision`` and ``eq_valid``.
@@ -221,25 +221,24 @@ cycle follows the input cycle by five (``rx_valid`` high in cycle ``k``, ``eq_va
 Taps and commands
 -----------------
 
-A preload replaces every tap with the contents of the preload memory, and a snapshot copies every tap
+A preload replaces all taps with the contents of the preload memory, and a snapshot copies all taps
 into the snapshot memory. Tap ``i`` of the memory layout is canceller tap ``k = i`` for ``i`` below
 ``12 * CANCEL_LANES`` and feedback tap ``j = i - 12 * CANCEL_LANES + 1`` above it. A command moves one
 lane per pass through one daisy chain that follows the floorplan. A preload takes canceller lanes 0
 upward and then feedback lanes 0 to 3. A snapshot takes them in the reverse order, because a lane that
-puts its own taps into the chain cannot pass on the words of the lane before it in the same step. A
-lane can finish in a later pass, because the chain is clocked only in passes, and a whole command
-takes ``CANCEL_LANES + 6`` passes (18 at twelve canceller lanes). The command owns every pass that
-starts after the core takes it, and ``BUSY`` falls at edge 11 of its last pass.
+puts its taps into the chain cannot pass on the words of the preceding lane in the same step. Because
+the chain is clocked only in passes, a lane can finish in a later pass. A whole command takes
+``CANCEL_LANES + 6`` passes (18 at twelve canceller lanes).
 
-While ``RUN`` is 1 the passes are the sample passes. While ``RUN`` is 0 samples are ignored, and the
-command runs its own rotate-only passes, back to back, which shift no window, form no sum and apply no
-update, so a preload or snapshot completes with no receive traffic. A change of ``RUN`` takes effect
-only when no pass is in progress or at the last step of a pass, so a ring always rotates a whole number
-of passes. Outputs during a preload in traffic mix old and new taps and are not defined. Where the
-preloaded feedback taps 1 to 12 are not zero, those outputs feed back through the block's own
-decisions, so software that preloads in traffic should keep them at zero. A snapshot is coherent,
-because adaptation pauses for the command. After a core reset aborts a snapshot, the snapshot memory
-holds a partial set until the next complete snapshot.
+While ``RUN`` is 1, the command moves in the sample passes. While ``RUN`` is 0, samples are ignored
+and the command runs rotate-only passes back to back. A rotate-only pass shifts no window, forms no
+sum and applies no update. A preload or snapshot therefore completes without receive traffic. A change
+of ``RUN`` takes effect only when no pass is in progress or at the last step of a pass, so a ring
+always rotates a whole number of passes. Outputs during a preload in traffic mix old and new taps and
+are not defined. Where the preloaded feedback taps 1 to 12 are not zero, those outputs feed back
+through the slicer decisions. Software that preloads in traffic should therefore keep these taps at
+zero. A snapshot is coherent, because adaptation pauses for the command. After a core reset aborts a
+snapshot, the snapshot memory holds a partial set until the next complete snapshot.
 
 Memories
 --------
@@ -270,38 +269,39 @@ Memories
      - tap snapshots, sign-extended to 32 bits. Port A on ``clk``, port B on ``hclk``
      - both
 
-2,048 history symbols cover the longest look-back, ``D = 1000`` plus 144 canceller taps plus 194 slots
-of update delay plus 8 in packing, with 702 to spare. Words that have not been written since the core reset are
-never used. Every read data bus goes straight into a flip-flop placed at the macro, because the
-slow-corner clock-to-output is 5.1 to 5.4 ns of the 7.142 ns period. On the fabric side the 20 ns
-period leaves room for a three-way choice in front of the ``hrdata`` flip-flops. ``A_DLY`` and ``B_DLY`` are tied
-high and the BIST pins are tied off.
+The longest look-back is ``D = 1000`` plus 144 canceller taps, 194 slots of update delay and 8 in
+packing, which leaves 702 of the 2,048 history symbols to spare. Words that have not been written
+since the core reset are never used. Each read data bus goes straight into a flip-flop placed at the
+macro, because the slow-corner clock-to-output is 5.1 to 5.4 ns of the 7.142 ns period. On the fabric
+side the 20 ns period leaves room for a three-input multiplexer in front of the ``hrdata`` flip-flops.
 
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` (140 MHz) and ``hclk`` (50 MHz) are asynchronous. Configuration and status live in the core
-domain only, and AHB reaches them through a four-phase request and acknowledge handshake with wait
-states. The handshake's address, write data and direction registers have no reset and change only
-when a new request starts after the previous acknowledge has fallen, so a fabric reset in the middle of
-a register write either lets the write complete as issued or cancels it, and never writes anything
-else. The tap memories are the data path between the domains. Every crossing goes through
-``ec_sync`` (two flops) or is a data word held stable by a synchronized handshake.
+``clk`` (140 MHz) and ``hclk`` (50 MHz) are asynchronous. Configuration and status are held in the
+core domain only. The AHB side reaches them through a four-phase request and acknowledge handshake
+with wait states. The address, write data and direction registers of the handshake have no reset and
+change only when a new request starts after the previous acknowledge has fallen. A fabric reset in the
+middle of a register write therefore either lets the write complete as issued or cancels it, and never
+writes anything else. The tap memories are the data path between the domains. Each crossing goes
+through ``ec_sync`` (two flops) or is a data word held stable by a synchronized handshake.
 
-``rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously by the chip's reset
-controller, so the block uses them directly and times their release as recovery and removal.
+``rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously by the reset
+controller of the chip. The block therefore uses them directly and times their release as recovery and
+removal.
 
-A core reset alone clears taps, windows, counters, status and configuration to their defaults, aborts a
-preload or snapshot, and sets ``CORE_RESET``. While the core is in reset, register accesses get ERROR
-and the core's inputs are ignored. A fabric reset alone clears only the bus side, and the core keeps its
-configuration, taps and traffic. After either reset an access in the first cycle is accepted.
+A core reset alone clears taps, windows, counters, status and configuration to their defaults, aborts
+a preload or snapshot, and sets ``CORE_RESET``. While the core is in reset, register accesses get
+ERROR and the core inputs are ignored. A fabric reset alone clears only the bus side, and the core
+keeps its configuration, taps and traffic. After either reset, an access in the first cycle is
+accepted.
 
-Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover each lane's
-tap ring, its update path and both regressor windows, enabled for the 12 steps of every pass. A second
-gate on each lane covers its lane sum register, loaded at edge 13 of sample passes. The update registers
-sit outside the lanes, one set per group of four lanes, with a gate of their own that opens when an
-enabled update is loaded. Each tap's increment is added in the step that takes the tap, so no partial
-update survives the end of a pass.
+Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover the tap ring,
+the update path and both regressor windows of each lane, and they are enabled for the 12 steps of
+every pass. A second gate on each lane covers its lane sum register, which is loaded at edge 13 of
+sample passes. The update registers are placed outside the lanes, one set per group of four lanes,
+with a separate gate that opens when an enabled update is loaded. The increment of each tap is added
+in the step that takes the tap, so no partial update survives the end of a pass.
 
 Units
 -----
@@ -309,38 +309,42 @@ Units
 Lane (``ec_lane``)
 ~~~~~~~~~~~~~~~~~~
 
-One module serves both kinds of lane through the parameter ``FEEDBACK``. The twelve taps sit in a ring of
-18-bit registers, and both regressor windows are rings of twelve 4-bit entries (valid and code) that turn
-with it, so the tap at the ring head always has its own regressors at the head of the windows. A pass is
-twelve steps at edges 1 to 12, counted by the lane's own step counter, and the ring turns once. Canceller
-lanes visit taps ``q`` = 0 to 11, feedback lanes visit them in reverse, so feedback lane 0 reaches tap 1 at
-step 11 when ``d(n)`` is ready and feedback lane 1 reaches tap 13 at step 11 when ``early13`` is.
+One module serves both kinds of lane through the parameter ``FEEDBACK``. The twelve taps sit in a ring
+of 18-bit registers, and both regressor windows are rings of twelve 4-bit entries (valid and code)
+that turn with it. The tap at the ring head therefore always has its regressors at the head of the
+windows. A pass is twelve steps at edges 1 to 12, counted by a step counter in the lane, and the ring
+turns once. Canceller lanes visit taps ``q`` = 0 to 11 and feedback lanes visit them in reverse.
+Feedback lane 0 thus reaches tap 1 at step 11, when ``d(n)`` is ready, and feedback lane 1 reaches tap
+13 at step 11, when ``early13`` is ready.
 
-In a sample pass each window shifts by one place on the way round. A canceller lane writes back each entry
-as the one its predecessor in the ring held (kept in a carry register) and takes the new entry at step 0,
-from the previous lane's tail or from ``filter_symbol`` and ``update_symbol`` in lane 0. A feedback lane
-takes the entry one place ahead of the head and the new entry at step 11. It keeps its old tap-12 entry
-from step 0 for the next feedback lane. A rotate-only pass writes every entry back unchanged.
+In a sample pass, each window shifts by one place as the ring turns. A canceller lane writes back each
+entry as the value that its predecessor in the ring held (kept in a carry register). It takes the new
+entry at step 0 from the tail of the previous lane, or from ``filter_symbol`` and ``update_symbol`` in
+lane 0. A feedback lane takes the entry one place ahead of the head and the new entry at step 11. It
+keeps its old tap-12 entry from step 0 for the next feedback lane. A rotate-only pass writes all
+entries back unchanged.
 
-At every step the head tap ``w`` is multiplied by the odd factor of its filter regressor as ``w``, ``2w + w``,
-``4w + w`` or ``8w - w``, with a negative factor as the one's complement plus a carry. The two terms and the
-accumulator are reduced in carry-save form, so the head path holds one 26-bit carry-propagate adder. The
-accumulator restarts at step 0, and its sum is loaded into the lane sum register at edge 13 of sample passes.
-The regressors of the next step are decoded one step ahead into small registers (the product controls and a
-one-hot select of the update code), so no window mux or step count lies in front of the adders. Feedback
-lane 1 gets its tap-13 regressor only in step 11, so its tap-13 product is added when the lane sum is
-loaded.
+At each step the head tap ``w`` is multiplied by the odd factor of its filter regressor as ``w``,
+``2w + w``, ``4w + w`` or ``8w - w``, with a negative factor as the one's complement plus a carry. The
+two terms and the accumulator are reduced in carry-save form, and the head path therefore holds one
+26-bit carry-propagate adder. The accumulator restarts at step 0, and its sum is loaded into the lane
+sum register at edge 13 of sample passes. The regressors of the next step are decoded one step ahead
+into small registers (the product controls and a one-hot select of the update code), so no window
+multiplexer or step count lies in front of the adders. Because feedback lane 1 gets its tap-13
+regressor only in step 11, its tap-13 product is added when the lane sum is loaded.
 
-In the same step the tap re-enters the ring updated. The lane selects the increment of its update
-regressor's code from its group register, adds its upper 18 bits to the tap with the lowest bit as
-carry-in, and saturates to 18 bits. The update is complete within the step, so no increment is left over at
-the end of a pass. A missing regressor selects zero. In a rotate-only pass the tap and both window entries
-go back into the ring unchanged. ``pass_sample`` crosses the die from the sequencer, so it only chooses what
-is written back at the ring tail, and never enters the product or the increment.
+In the same step the tap re-enters the ring updated. The lane selects the increment for the code of
+its update regressor from its group register, adds its upper 18 bits to the tap with the lowest bit as
+carry-in, and saturates to 18 bits. The update is complete within the step, so no increment is left
+over at the end of a pass. A missing regressor selects zero. In a rotate-only pass the tap and both
+window entries go back into the ring unchanged. ``pass_sample`` crosses the die from the sequencer. It
+therefore only selects what is written back at the ring tail and never enters the product or the
+increment.
 
-Each lane has one tap chain stage. A preload word in the lane's stage that carries the lane's index and the
-head's ``q`` replaces the tap as it re-enters the ring, and is passed on as invalid. The lane selected for a
-snapshot puts its head tap with its index and ``q`` into its stage at every step of the pass.
+Each lane has one tap chain stage. A preload word in this stage that carries the index of the lane and
+the ``q`` of the head tap replaces the tap as it re-enters the ring, and is passed on as invalid. The
+lane selected for a snapshot puts its head tap with its index and ``q`` into its stage at each step of
+the pass.
 
 .. list-table:: Clock gates of a lane
    :header-rows: 1
@@ -359,18 +363,19 @@ snapshot puts its head tap with its index and ``q`` into its stage at every step
 Update registers (in ``gavarnie_ec``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The increments of the eight codes are formed once for all lanes as ``{e10 * o(c), 7'b0} >>> step``, 19
-bits each, and a lane's add of the upper 18 bits with the lowest bit as carry gives
+The increments of the eight codes are formed once for all lanes as ``{e10 * o(c), 7'b0} >>> step``,
+19 bits each. A lane adds the upper 18 bits with the lowest bit as carry, which gives
 ``(e10 * L(x) + R) >> step`` exactly while ``|e10|`` stays below 293. Only the four positive codes are
-shifted. A negative code holds the complement of its partner, with the lowest bit set when the shift drops
-no one bits, which rounds the same way. The shifted values pass a register of their own, because
-``STEP`` fans out over the whole shifter. ``e10`` settles at edge 7 of the slot that closes a window, so
-that register holds the next pass's increments from edge 8 on. Without an enabled update the increments
-are taken as zero and minus one, which add nothing.
+shifted. A negative code holds the complement of its partner, with the lowest bit set when the shift
+drops no one bits, which rounds the same way. The shifted values pass through a separate register,
+because ``STEP`` fans out over the whole shifter. ``e10`` settles at edge 7 of the slot that closes a
+window, and that register holds the increments for the next pass from edge 8 on. Without an enabled
+update the increments are taken as zero and minus one, which add nothing.
 
-Each group of four lanes has its own copy of the increments and the update flag. The copy loads at every
-edge that performs no step and at the last step of a pass, so a pass sees one value throughout, under a
-gate that opens when an enabled update is loaded and once more when updates stop. A core reset clears it.
+Each group of four lanes has a copy of the increments and the update flag. The copy loads at every
+edge that performs no step and at the last step of a pass, so a pass sees one value throughout. Its
+clock gate opens when an enabled update is loaded and once more when updates stop. A core reset clears
+it.
 
 Adder tree (``ec_tree``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,104 +389,106 @@ pass.
 Slicer (``ec_slicer``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The accepted sample is registered beside the slicer at edge 3, where it meets ``T``. One subtraction forms
-``S = (1024 r + 512) - T`` and keeps ``S >> 10``, from which the saturation to 14 bits and the decision
-``clamp((S >> 17) + 4, 0, 7)`` are taken. ``eq_sample``, ``eq_decision`` and ``eq_valid`` are registered at
-edge 4, five cycles after the ``rx_valid`` cycle, and ``eq_decision`` is also feedback lane 0's newest
-filter regressor.
+The accepted sample is registered beside the slicer at edge 3, where it meets ``T``. One subtraction
+forms ``S = (1024 r + 512) - T`` and keeps ``S >> 10``, from which the saturation to 14 bits and the
+decision ``clamp((S >> 17) + 4, 0, 7)`` are taken. ``eq_sample``, ``eq_decision`` and ``eq_valid`` are
+registered at edge 4, five cycles after the ``rx_valid`` cycle, and ``eq_decision`` is also the newest
+filter regressor of feedback lane 0.
 
 Clock gate (``ec_clock_gate``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A wrapper of ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable so that scan shift clocks every gated
-register.
+``ec_clock_gate`` wraps ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable so that scan shift
+clocks every gated register.
 
 Top (``gavarnie_ec``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top holds the lanes in chain order, canceller lanes 0 to ``CANCEL_LANES - 1`` and then feedback lanes 0
-to 3, with the windows and the tap chain running from each lane to the next. Feedback lane 1 takes
-``early13`` at step 11 when it is valid and ``early_window`` as a replacement of its tap-13 entry at step 0.
-The top also holds the update registers, the two tap memories and every control unit, and ties
-``scan_out`` low until the chains are stitched.
+The top level contains the lanes in chain order, canceller lanes 0 to ``CANCEL_LANES - 1`` and then
+feedback lanes 0 to 3, and the windows and the tap chain run from each lane to the next. Feedback lane
+1 takes ``early13`` at step 11 when it is valid and ``early_window`` as a replacement of its tap-13
+entry at step 0. The top level also contains the update registers, the two tap memories and all
+control units.
 
 Sequencer
 ~~~~~~~~~
 
-``ec_sequencer`` holds the rx_valid edge flop. A strobe is accepted when ``RUN`` is 1 and no pass is
-running, or when the running pass is at its last step, so the flop's Q starts the pass directly. A strobe
-during a sample pass is dropped, counted in ``sigma`` and flagged as ``OVERRUN``. While ``RUN`` is 0 a
-second flop starts rotate-only passes for as long as the tap port asks for them. ``RUN`` is copied into
-the acceptance logic only at edges where a new pass may start, so a ring always turns whole passes.
+``ec_sequencer`` contains the rx_valid edge flop. A strobe is accepted when ``RUN`` is 1 and no pass
+is running, or when the running pass is at its last step. The Q output of the flop therefore starts
+the pass directly. A strobe during a sample pass is dropped, counted in ``sigma`` and flagged as
+``OVERRUN``. While ``RUN`` is 0, a second flop starts rotate-only passes for as long as the tap port
+asks for them. ``RUN`` is copied into the acceptance logic only at edges where a new pass may start,
+so a ring always turns whole passes.
 
 A slot edge counter restarts at every accepted sample and stops at 15. A decision strobe is judged in
-the cycle after its edge, when the counter holds that edge's number. Edge 6 of each slot closes the
-window of the previous slot, sets ``EARLY_MISSING`` and ``FINAL_MISSING`` where they apply, and hands
-the final decision to ``ec_error``. Early strobes are classed by the counter: 6 to 10 on time, 11 and
-later late, 0 to 5 (the next slot) discarded. ``early13`` and ``early_window`` come straight from the
-window registers. Two sticky flags, set when samples 12 and 192 are accepted, tell whether a window's
-index is 0 or more for early and for final decisions, because the sample count wraps.
+the cycle after its edge, when the counter holds the number of that edge. Edge 6 of each slot closes
+the window of the previous slot, sets ``EARLY_MISSING`` and ``FINAL_MISSING`` where they apply, and
+hands the final decision to ``ec_error``. Early strobes are classed by the counter. A count of 6 to 10
+is on time, 11 and later is late, and 0 to 5 (the next slot) is discarded. ``early13`` and
+``early_window`` come straight from the window registers. Because the sample count wraps, two sticky
+flags, set when samples 12 and 192 are accepted, tell whether the index of a window is 0 or more for
+early and for final decisions.
 
-The update flag for the next pass is a flop whose input already sees a command being taken or ending at
-the same edge, because the lanes' group registers load it at every edge without a step. The registers
-of the interface specification live here and are served over the handshake from ``ec_ahb``. The request
-synchronizer leaves reset high and the core serves a request only after it has seen the request low, so
-a request raised before the core left reset ends with ERROR on the bus and is never performed.
+The update flag for the next pass is a flop whose input already sees a command being taken or ending
+at the same edge, because the group registers of the lanes load it at every edge without a step. The
+registers given in the interface specification are placed here and served over the handshake from
+``ec_ahb``. The request synchronizer leaves reset high, and the core serves a request only after it
+has seen the request low. A request raised before the core left reset therefore ends with ERROR on the
+bus and is never performed.
 
 Transmit history
 ~~~~~~~~~~~~~~~~
 
-``ec_history`` writes each transmit symbol as one nibble, using the macro's bit mask, at word
+``ec_history`` writes each transmit symbol as one nibble, using the bit mask of the macro, at word
 ``(i >> 3) mod 256``. A quiet counter inserts a level-0 symbol at the 20th quiet edge once the first
 strobe has arrived. The lead ``t - sigma`` is kept as a 6-bit count that saturates upward, and it is
-compared at each slot start before that edge's own symbol is counted. A forward correction moves the
-floor, which stays active until ``sigma`` is 2,048 past it. Negative indices need no test of their
-own, because the floor leaves reset at 0.
+compared at each slot start before the symbol of that edge is counted. A forward correction moves the
+floor, which stays active until ``sigma`` is 2,048 past it. Negative indices need no separate test,
+because the floor leaves reset at 0.
 
-One and two cycles after the slot start the filter and update words are read, captured in one data
+One and two cycles after the slot start, the filter and update words are read, captured in one data
 flop, and the selected nibbles are registered on ``filter_symbol`` and ``update_symbol``, where they
 stay until the next slot start. Symbol writes wait in a queue of two while the reads hold the port.
 
 Error
 ~~~~~
 
-``ec_error`` writes ``eq(n)`` at ``n mod 256`` in the cycle after ``eq_valid`` and reads ``eq(n - 192)``
-in the next cycle into a data flop. The window closing at edge 6 of slot ``n + 1`` finds that value
-still in the flop and registers ``e10`` at edge 7, so the update is ready at edge 11 for the pass of slot
-``n + 2``. A two-stage line of the closed windows' final decisions gives ``f(n - 195)`` to feedback
-lane 0 at step 0.
+``ec_error`` writes ``eq(n)`` at ``n mod 256`` in the cycle after ``eq_valid`` and reads
+``eq(n - 192)`` in the next cycle into a data flop. The window closing at edge 6 of slot ``n + 1``
+finds that value still in the flop and registers ``e10`` at edge 7, so the update is ready at edge 11
+for the pass of slot ``n + 2``. A two-stage delay line of the final decisions of closed windows gives
+``f(n - 195)`` to feedback lane 0 at step 0.
 
 Tap port
 ~~~~~~~~
 
-A command owns every pass that starts after the edge at which it was taken, and takes ``C + 6`` of them
-(18 at twelve canceller lanes). A pass that starts at the take edge belongs to no command and may still
-adapt. ``BUSY`` falls at edge 11 of the last owned pass.
+A command owns every pass that starts after the edge at which it was taken. A pass that starts at the
+take edge belongs to no command and may still adapt. ``BUSY`` falls at edge 11 of the last owned pass.
 
-A preload reads one word of the preload memory at every step of an owned pass, so the pass count and
-the step count address the memory, and only the ring head position has a counter of its own. The word enters the
-chain head two steps later, tagged with its lane and with the tap that will be at that lane's ring head
-when the word reaches it, so lane ``L`` is presented from step 2 of owned pass ``L`` to step 1 of the
-next. A snapshot selects lane ``C + 3 - p`` in owned pass ``p`` and writes each word that reaches the
-chain tail to word ``12 l + q`` of the snapshot memory, in the cycle after the step edge that brought
-it. The lanes go tail first because a selected lane drops what its upstream neighbour offers, so in
-ascending order each lane's last word would be lost.
+A preload reads one word of the preload memory at each step of an owned pass. The pass count and the
+step count address the memory, and only the ring head position has a separate counter. The word enters
+the chain head two steps later, tagged with its lane and with the tap that will be at the ring head of
+that lane when the word reaches it. Lane ``L`` is thus presented from step 2 of owned pass ``L`` to
+step 1 of the next. A snapshot selects lane ``C + 3 - p`` in owned pass ``p`` and writes each word
+that reaches the chain tail to word ``12 l + q`` of the snapshot memory, in the cycle after the step
+edge that brought it. The lanes go tail first because a selected lane drops the word offered by its
+upstream neighbour. In ascending order, the last word of each lane would be lost.
 
 AHB slave
 ~~~~~~~~~
 
 ``ec_ahb`` decodes the address phase into its ``hreadyout`` and ``hresp`` flops. Illegal sizes, unused
 addresses, snapshot writes and ``SAMPLES`` writes get the two-cycle ERROR at once. Preload window
-writes complete without wait states and window reads with two. Register accesses wait for the data
-phase, then raise the request with address, direction and data registers that have no reset. The
-response comes back as a held data word once the synchronized acknowledge is seen.
+writes complete without wait states and window reads with two wait states. Register accesses wait for
+the data phase, then raise the request with address, direction and data registers that have no reset.
+The response comes back as a held data word once the synchronized acknowledge is seen.
 
-The core's acknowledge, ready and ``BUSY`` levels each pass an ``ec_sync``. After ``hresetn`` the
-acknowledge synchronizer starts high, so a new request waits until the core has dropped an acknowledge
-left over from before the reset. For three cycles after ``hresetn`` every access that depends on these
-levels waits. A register access gets ERROR while the core's ready level is low, also when it is already
-pending. The preload write and snapshot read windows are blocked while a ``COMMAND`` request is in
-flight or ``BUSY`` is 1.
+The acknowledge, ready and ``BUSY`` levels of the core each pass through an ``ec_sync``. After
+``hresetn``, the acknowledge synchronizer starts high, so a new request waits until the core has
+dropped an acknowledge left over from before the reset. For three cycles after ``hresetn``, every
+access that depends on these levels waits. A register access gets ERROR while the ready level of the
+core is low, even when the access is already pending. The preload write and snapshot read windows are
+blocked while a ``COMMAND`` request is in flight or ``BUSY`` is 1.
 
 Wrappers
 ~~~~~~~~
@@ -493,15 +500,16 @@ reset to a parameter value.
 Floorplan
 ---------
 
-The outline is fixed at 1,611.36 by 1,288.98 um (1.25:1, 2.077 mm2), and the chip floorplans around
-it. It was derived once, in the first full pass, from the standard-cell area with scan flip-flops in,
-so that the cells fill 46% of the core less the memories and the keep-out. With a core margin ``m`` of
-about 10 um, a die height ``h`` and a keep-out of ``h/4`` on a side, the free area is
+The outline is fixed at 1,611.36 by 1,288.98 um (1.25:1, 2.077 mm2), and the chip floorplan is built
+around it. It was derived once, in the first full pass, from the standard-cell area including scan
+flip-flops, so that the cells fill 46% of the core less the memories and the keep-out. With a core
+margin ``m`` of about 10 um, a die height ``h`` and a keep-out of ``h/4`` on a side, the free area is
 ``1.1875 h^2 - 4 m h + 3 m^2`` less the memories. The core holds 335 rows, one more than that
-derivation gives, because with a row count of 2 modulo 4 the keep-out's top edge would fall on a row
-boundary and cut the rail that two rows share. The keep-out is 322.2 um on a side. ``floorplan.tcl``
-reports the starting utilization that each netlist gives in this outline: at the RTL freeze the
-netlist holds 741,832 um2 of cells against 291,510 um2 of memories, which is 45.61%.
+derivation gives, because with a row count of 2 modulo 4 the top edge of the keep-out would fall on a
+row boundary and cut the rail that two rows share. The keep-out is 322.2 um on a side.
+``floorplan.tcl`` reports the starting utilization that each netlist gives in this outline. At the RTL
+freeze the netlist, scan flip-flops included, holds 741,832 um2 of standard cells against 291,510 um2
+of memories, which is 45.61%.
 
 .. code-block:: text
 
@@ -510,77 +518,80 @@ netlist holds 741,832 um2 of cells against 291,510 um2 of memories, which is 45.
    west   C2        update registers            D1      east
    pins   C3          tree, slicer              D0      pins
           C4                                    C11
-          C5   C6   C7   C8   C9      C10
+          C5   C6   C7   C8   C9          C10
    south  [ u_history 1P, MX ]  scan pins  [ u_delay 1P, MX ]  [ keep-out ]
 
-The memories sit flush with the core edges with their pins facing the logic: the tap memories in the
-northern corners, with the AHB pins between them, and the single-port memories on the south edge, with
-the scan pins between them and the keep-out east of the delay memory. Every memory pin that switches,
-clocks aside, has a buffer of its own placed just outside the memory's halo. At an output it keeps the
-read data's fanout off the memory pin (64 fF at most), and at an input it keeps the long wire from the
-driver off the pin, whose slew limit is about 0.6 ns at the slow corner. The wire between buffer and pin
-is 51 um at most after placement (run r12).
+The memories are placed flush with the core edges, with their pins facing the logic. The tap memories
+are in the northern corners with the AHB pins between them. The single-port memories are on the south
+edge with the scan pins between them, and the keep-out lies east of the delay memory. Each switching
+memory pin other than the clocks has a separate buffer placed just outside the halo of the memory. At
+an output, the buffer keeps the fanout of the read data off the memory pin (64 fF at most). At an
+input, it keeps the long wire from the driver off the pin, whose slew limit is about 0.6 ns at the
+slow corner. The wire between buffer and pin is 51 um at most after placement (run r12).
 
-The lanes are left to the wire-driven placer, and the placement picture by unit (run r07) shows that
-it follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to
-275 um of its centre, and the canceller lanes ring the middle in chain order: lanes 0 to 3
-down the west side, 4 to 7 along the south, 8 to 11 in the south-east and east. The feedback lanes lie
-in horizontal bands in the north-east quadrant, lane 15 under the snapshot memory and the nearest-tap
-lane 12 lowest, bordering the middle. The slicer is a compact strip at the centre of the die, and the
-tree's group adders spread along the lane borders around it, so each lane's partial sum travels to its
-nearest group adder. The update registers sit in the middle, between the tree and the lanes that they
-broadcast to.
+The lanes are left to the wire-driven placer, and the placement plot by unit (run r07) shows that it
+follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to 275 um
+of its centre. The canceller lanes surround the middle in chain order, with lanes 0 and 1 in the
+north-west, 2 to 5 down the west side, 6 to 9 along the south, and 10 and 11 in the east. The feedback lanes lie in
+horizontal bands in the north-east quadrant, with lane 15 under the snapshot memory and lane 12, which
+holds the nearest taps, lowest and bordering the middle. The slicer is a compact strip at the centre
+of the die. The group adders of the tree spread along the lane borders around it, and the partial sum
+of each lane travels to its nearest group adder. The update registers are placed in the middle,
+between the tree and the lanes that they broadcast to.
 
-The feedback lanes' centres are 400 to 620 um from the slicer. This is the one-slot decision loop, but
-every register-to-register step on it is a single-cycle path with over 1 ns of slack in run r07, so the
-placement is left unguided. Timing-driven global placement is not used, because the scan chains are
-stitched only after global placement.
+The centres of the feedback lanes are 400 to 620 um from the slicer. This distance lies on the
+one-slot decision loop, but each register-to-register step on the loop is a single-cycle path with
+over 1 ns of slack in run r07. The placement is therefore left unguided. Timing-driven global
+placement is not used, because the scan chains are stitched only after global placement.
 
 The power grid has Metal1 rails and Metal5 horizontal straps at a pitch of 14 rows (52.92 um). pdngen
-puts the ``VSS`` straps half a pitch from the ``VDD`` straps, so an even row count keeps every strap in
-the middle of a row, clear of the rails' via stacks to TopMetal1. Over the memories, a separate Metal5 grid
-at a 25.2 um pitch crosses their Metal4 supply pins. TopMetal1 vertical straps at a 75.6 um pitch are
-the block's supply pins. TopMetal2 is left to the top level.
+puts the ``VSS`` straps half a pitch from the ``VDD`` straps, so an even row count keeps every strap
+in the middle of a row, clear of the via stacks from the rails to TopMetal1. Over the memories, a
+separate Metal5 grid at a 25.2 um pitch crosses their Metal4 supply pins. TopMetal1 vertical straps at
+a 75.6 um pitch are the supply pins of the block. TopMetal2 is left to the top level.
 
 Timing closure
 --------------
 
-Sign-off extracts the routed layout with the kit's OpenRCX rules and times the slow corner with 12% more
-capacitance than nominal and the fast corner with 12% less. It also counts the technology LEF's via
-resistance (20 ohm a cut on Via1 to Via4), where the platform's estimate uses 2 ohm. On the first full
-pass (run r05) the flow's own final extraction, nominal, read every one of the 100 worst setup endpoints
-0.14 to 0.56 ns better than sign-off (0.21 ns on average), and the flow's global-route estimate was off
-by -0.76 to +0.16 ns on them. The worst gaps were on slow nets of over 1.5 ns slew, where a small
-capacitance error moves the delay most.
+Sign-off extracts the routed layout with the OpenRCX rules of the PDK and times the slow corner with
+12% more capacitance than nominal and the fast corner with 12% less. It also counts the via resistance
+of the technology LEF (20 ohm per cut on Via1 to Via4), where the platform estimate uses 2 ohm. On the
+first full pass (run r05), the final nominal extraction of the flow read each of the 100 worst setup
+endpoints 0.14 to 0.56 ns better than sign-off (0.21 ns on average). On the same endpoints, the
+global-route estimate of the flow was off by -0.76 to +0.16 ns. The worst gaps were on slow nets of
+over 1.5 ns slew, where a small capacitance error moves the delay most.
 
-Two measures follow. The flow's estimates are scaled by corner as sign-off extracts and use the LEF's
-via resistance (``flow/set_rc.tcl``). The scale of each corner is written once (``flow/corners.tcl``)
-for the estimates, the ECO and the hand-off views, and a corner copy of a SPEF whose unit line was not
-replaced stops the run. Repair before routing keeps 100 ps of setup margin and 30 ps of hold margin
-for the spread between estimate and extraction. After detailed routing, the ECO stage
-(``flow/eco.tcl``) extracts the layout, scales each corner as sign-off does, and repairs electrical,
-setup and hold misses against those parasitics with 30 ps and 50 ps of margin. On run r05's routed
-database this extraction gives exactly the sign-off slack of the worst endpoint (-0.401 ns).
+Two measures were taken against these gaps. The estimates of the flow are scaled by corner in the same
+way as the sign-off extraction and use the via resistance of the LEF (``flow/set_rc.tcl``). The scale
+of each corner is written once (``flow/corners.tcl``) for the estimates, the ECO and the hand-off
+views. A corner copy of a SPEF whose unit line was not replaced stops the run. Repair before routing
+keeps 100 ps of setup margin and 30 ps of hold margin for the spread between estimate and extraction.
+After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the layout, scales each corner as
+sign-off does, and repairs electrical, setup and hold misses against those parasitics with 30 ps and
+50 ps of margin. On the routed database of run r05, this extraction gives exactly the sign-off slack
+of the worst endpoint (-0.401 ns).
 
-The ECO then routes every data net again from its renewed guides, because the router could not finish
-part of a routed database here (DRT-1010 on its own jogs at memory pins). Clock nets keep their wires
-unless a cell on them moved or the net reaches a memory or a port, and only new and resized cells are
-legalized. When the clock nets were routed again too (runs r09 to r12), one register's clock moved by
-about 65 ps and hold needed 100 ps of margin, which cost 365 hold cells in the ECO of r12 against 102 in
-that of r17. The extraction runs in an OpenROAD session of its own. Run in the ECO's session, it dropped
-the router's patches from the kept wires, and the router then did not converge (run r16).
+The ECO then routes all data nets again from renewed guides, because the router could not finish part
+of a routed database in this design (DRT-1010 on jogs that it had made itself at memory pins). Clock
+nets keep their wires unless a cell on them moved or the net reaches a memory or a port, and only new
+and resized cells are legalized. When the clock nets were routed again too (runs r09 to r12), the
+clock of one register moved by about 65 ps and hold needed 100 ps of margin, which cost 365 hold cells
+in the ECO of r12 against 102 in that of r17. The extraction runs in a separate OpenROAD session. When
+it ran in the ECO session, it dropped the patches of the router from the kept wires, and the router
+then did not converge (run r16).
 
-Scaled, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on r05's
-database and in run r08, where it closed at +0.081 ns and the extraction read +0.240 ns. In run r12 it
-closed at +0.101 ns, the ECO's extraction read +0.228 ns before repair, and sign-off read +0.198 ns
-after the ECO's hold cells and reroute. The 100 ps setup margin before routing is therefore more than
-the gap needs, but it costs no measurable area: with no margin (run r15) the design area at global
-route was 78 um2 larger, not smaller, so the margin stays.
+With scaling, the global-route estimate reads 0.16 ns pessimistic at the worst endpoints, both on the
+database of run r05 and in run r08, where the estimate closed at +0.081 ns and the extraction read
++0.240 ns. In run r12 the estimate closed at +0.101 ns, the ECO extraction read +0.228 ns before
+repair, and sign-off read +0.198 ns after the hold cells and reroute of the ECO. The 100 ps setup
+margin before routing is therefore more than the gap needs, but it costs no measurable area. With no
+margin (run r15), the design area at global route was 78 um2 larger, not smaller. The margin is
+therefore kept.
 
 Test
 ----
 
-Eight scan chains are stitched by location after global placement: seven on ``clk`` and one on
-``hclk``, so no chain crosses domains and no lockup latch is needed. ``scan_en`` opens the clock gates,
-and the resets come straight from their ports. The scan ports stand in the RTL with ``scan_out`` tied
-low until stitching.
+Eight scan chains are stitched by location after global placement, seven on ``clk`` and one on
+``hclk``. No chain crosses clock domains, and no lockup latch is needed. ``scan_en`` opens the clock
+gates, and the resets come straight from their ports. The scan ports are present in the RTL, with
+``scan_out`` tied low until stitching.

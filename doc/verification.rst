@@ -2,16 +2,16 @@ Verification
 ============
 
 The design is verified against a reference model written from the specification. The model
-(``model/gavarnie_model.py``) steps the core one clock edge at a time for the control rules and computes
-every sum, decision and tap update bit for bit. ``model/gen_cases.py`` drives it through the cases below
-and writes each case's stimulus and expected outputs into ``tests/cases/<case>/``. The testbench
-(``tb/gavarnie_ec_tb.sv``) plays a case into the design in Verilator and checks every ``eq_valid`` pulse
-(value, decision and cycle), every AHB response and read, the AHB-Lite protocol and that the outputs are
-low in reset. It ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
+(``model/gavarnie_model.py``) steps the core one clock edge at a time for the control rules and
+computes each sum, decision and tap update bit for bit. ``model/gen_cases.py`` drives it through the
+cases below and writes the stimulus and expected outputs of each case into ``tests/cases/<case>/``.
+The testbench (``tb/gavarnie_ec_tb.sv``) plays a case into the design in Verilator. It checks each
+``eq_valid`` pulse (value, decision and cycle), each AHB response and read, the AHB-Lite protocol, and
+that the outputs are low in reset. It ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason.
 
-Where the handshake's exact latency would decide an outcome, the generator runs the case under several
-timings of the bus side and writes it only when every timing gives the same outputs. A register write
-that matters during traffic lands in a pause of 40 cycles or more.
+Where the exact latency of the handshake would decide an outcome, the generator runs the case under
+several bus-side timings and writes it only when all timings give the same outputs. A register write
+that matters during traffic is placed in a pause of 40 cycles or more.
 
 Cases
 -----
@@ -23,19 +23,20 @@ Cases
    * - Case
      - What it covers
    * - ``workload``
-     - 3,000 samples at the 12-cycle spacing with adaptation on, an echo at the bulk delay and a far-end
-       signal with noise, decoder decisions at a fixed phase. Gives the figures
-       ``sample_interval_cycles`` and ``decision_latency_cycles`` and the activity for power.
+     - 3,000 samples at the 12-cycle spacing with adaptation on, an echo at the bulk delay, a far-end
+       signal with noise, and decoder decisions at a fixed phase. The case gives the figures
+       ``sample_interval_cycles`` and ``decision_latency_cycles`` and the switching activity for the
+       power analysis.
    * - ``slicer``
      - every decision threshold and half an LSB either side, through preloaded taps (R5)
    * - ``steps``
      - every ``STEP`` from 0 to 15 moves a tap, read back by snapshot (R6)
    * - ``preload_snapshot``
-     - preload and snapshot with ``RUN`` cleared, read back equal; ``RUN`` set during a preload (S2); a
-       preload in traffic; then traffic against the model (R7, R12)
+     - preload and snapshot with ``RUN`` cleared and read back equal, ``RUN`` set during a preload
+       (S2), a preload in traffic, and then traffic compared with the model (R7, R12)
    * - ``snapshot_adapt``
-     - a snapshot in mid-adaptation with final decisions arriving through it, then 2,000 samples; the
-       pause must last exactly the command's passes (R8, S4)
+     - a snapshot in mid-adaptation with final decisions arriving during it, then 2,000 samples. The
+       pause must last exactly the passes of the command (R8, S4)
    * - ``decisions``
      - dropped, late, duplicate and discarded decisions, early strobes at each edge of the next slot,
        final decisions on the last edge of their window, negative indices (R1, R11)
@@ -54,9 +55,9 @@ Cases
        snapshot-window write, ``COMMAND`` while busy, an access pending when ``rst_n`` asserts (R9)
 
 The model has a self-test (``python3 -m model.selftest``) with hand-computed values from the
-specification. ``--broken`` swaps in the unrounded slicer of review finding R5, and the self-test must
-then fail. ``python3 -m model.gen_cases --check`` fails when a committed case differs from what the
-model writes now.
+specification. The option ``--broken`` swaps in the unrounded slicer of finding R5 in the design
+review, and the self-test must then fail. ``python3 -m model.gen_cases --check`` fails when a
+committed case differs from what the model writes now.
 
 Mutants and coverage
 --------------------
@@ -81,11 +82,11 @@ one by one, and none changes an output at the ports:
        The accumulator is final by then and the group register reads it an edge later. Only timing
        differs, which the zero-delay simulation does not model.
 
-Line and branch coverage over all runs pass the sign-off command's 90% targets.
+Line and branch coverage over all runs pass the 90% targets of the sign-off command.
 
-Checks of our own
+Additional checks
 -----------------
 
-``scripts/check_floorplan.py`` holds the placed design to the floorplan and scan targets and fails on
-``tests/cases/floorplan_damage.json``. ``flow/floorplan.tcl`` stops the flow on an illegal memory, and
-``flow/place_guard.tcl`` on an unconnected supply.
+``scripts/check_floorplan.py`` checks the placed design against the floorplan and scan targets, and it
+fails on ``tests/cases/floorplan_damage.json``. ``flow/floorplan.tcl`` stops the flow on an illegally
+placed memory, and ``flow/place_guard.tcl`` stops it on an unconnected supply.
