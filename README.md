@@ -64,8 +64,8 @@ The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in th
 
 The project needs, as installed on the build machine: the `signoff` command (the project's sign-off,
 in which only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), the
-IHP SG13G2 kit (`PDK_ROOT`), Verilator, Icarus Verilog, KLayout, GNU make and Python 3 (standard
-library only).
+IHP SG13G2 kit (`PDK_ROOT`), Verilator, Icarus Verilog, KLayout, GNU make, Tcl 8.6 (`tclsh`) and
+Python 3 (standard library only).
 
 ## Commands
 
