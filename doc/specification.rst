@@ -532,12 +532,14 @@ slow corner. The wire between buffer and pin is 51 um at most after placement (r
 The lanes are left to the wire-driven placer, and the placement plot by unit (run r07) shows that it
 follows the data flow. Each lane forms one compact region, with 80% of its cells within 155 to 275 um
 of its centre. The canceller lanes surround the middle in chain order, with lanes 0 and 1 in the
-north-west, 2 to 5 down the west side, 6 to 9 along the south, and 10 and 11 in the east. The feedback lanes lie in
-horizontal bands in the north-east quadrant, with lane 15 under the snapshot memory and lane 12, which
-holds the nearest taps, lowest and bordering the middle. The slicer is a compact strip at the centre
-of the die. The group adders of the tree spread along the lane borders around it, and the partial sum
-of each lane travels to its nearest group adder. The update registers are placed in the middle,
-between the tree and the lanes that they broadcast to.
+north-west, 2 to 5 down the west side, 6 to 9 along the south, and 10 and 11 in the east. The feedback
+lanes lie in horizontal bands in the north-east quadrant, with lane 15 under the snapshot memory and
+lane 12, which holds the nearest taps, lowest and bordering the middle. The slicer is a compact strip
+at the centre of the die. The group adders of the tree spread along the lane borders around it, and
+the partial sum of each lane travels to its nearest group adder. The update registers are placed in
+the middle, between the tree and the lanes that they broadcast to. The placement of release 1.3 (run
+r21, picture in its record) keeps this arrangement, with 80% of the cells of each lane within 157 to
+269 um of its centre.
 
 The centres of the feedback lanes are 400 to 620 um from the slicer. This distance lies on the
 one-slot decision loop, but each register-to-register step on the loop is a single-cycle path with

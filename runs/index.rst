@@ -218,3 +218,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - not checked (same database as r19)
      - 842,780
      - `r20 <r20_rebuild.rst>`_
+   * - r21
+     - ``bb25cfb`` (release 1.3), empty build folder
+     - ``make signoff`` from synthesis and the release run (both PASS); database identical to r18's
+     - +0.203
+     - 0
+     - +0.044 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 842,780
+     - `r21 <r21_release.rst>`_
