@@ -537,9 +537,9 @@ lanes lie in horizontal bands in the north-east quadrant, with lane 15 under the
 lane 12, which holds the nearest taps, lowest and bordering the middle. The slicer is a compact strip
 at the centre of the die. The group adders of the tree spread along the lane borders around it, and
 the partial sum of each lane travels to its nearest group adder. The update registers are placed in
-the middle, between the tree and the lanes that they broadcast to. The placement of release 1.3 (run
-r21, picture in its record) keeps this arrangement, with 80% of the cells of each lane within 157 to
-269 um of its centre.
+the middle, between the tree and the lanes that they broadcast to. The placement of releases 1.3 and
+1.4 (runs r21 and r22, the picture in r21's record) keeps this arrangement, with 80% of the cells of
+each lane within 157 to 269 um of its centre.
 
 The centres of the feedback lanes are 400 to 620 um from the slicer. This distance lies on the
 one-slot decision loop, but each register-to-register step on the loop is a single-cycle path with

@@ -62,11 +62,11 @@ committed case differs from what the model writes now.
 Mutants and coverage
 --------------------
 
-In run r21 (release 1.3) the sign-off command's mutation check catches 29 of 30 mutants over all
-modules, both in ``make signoff`` and in the release run. In control logic ``make signoff`` catches 19
-of 20 and the release run 18 of 20, because the release run keeps mutant 107 in its draw where the
-other sets it aside by rule and draws again. The three survivors were read and simulated one by one,
-and none changes an output at the ports:
+In run r22 (release 1.4) the sign-off command's mutation check catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic, both in ``make signoff`` and in the release run. In run r21
+(release 1.3) the release run caught 18 of 20 in control logic, because it kept mutant 107 in its draw
+where the other runs set it aside by rule and draw again. The three survivors were read and simulated
+one by one, and none changes an output at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -228,3 +228,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 842,780
      - `r21 <r21_release.rst>`_
+   * - r22
+     - ``65a2561`` (release 1.4), empty build folder
+     - ``make signoff`` from synthesis and the release run (both PASS); database identical to r18's
+     - +0.203
+     - 0
+     - +0.044 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 842,780
+     - `r22 <r22_release.rst>`_

@@ -13,42 +13,41 @@ macros on IHP SG13G2, clocked at 140 MHz, with an AHB-Lite port on a 50 MHz fabr
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.203 ns | r21 | `bb25cfb` |
-| Fabric clock, setup | 20 ns, slack >= 0 | met | r21 | `bb25cfb` |
-| Hold, fast corner | slack >= 0 | +0.044 ns (slow corner +0.200 ns) | r21 | `bb25cfb` |
-| Reset recovery and removal | slack >= 0 | +1.333 ns (slow corner) and +0.098 ns (fast corner) | r21 | `bb25cfb` |
-| Sample interval | 12 cycles | 12 cycles (bench figure) | r21 | `bb25cfb` |
-| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r21 | `bb25cfb` |
-| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r21 | `bb25cfb` |
-| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r21 | `bb25cfb` |
-| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r21 | `bb25cfb` |
-| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r21 | `bb25cfb` |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met, with the worst memory pin at 0.184 ns against 0.595 ns | r21 | `bb25cfb` |
-| Static IR drop | within 3% per rail | 0.11% (VDD), 0.12% (VSS) | r21 | `bb25cfb` |
-| Power at the workload | reported | 100.3 mW at the typical corner, 29.8 mW of it the clock network | r21 | `bb25cfb` |
-| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 230 such connections | r21 | `bb25cfb` |
-| Port-register clock arrival (own check) | spread within 300 ps | every group within 236 ps | r21 | `bb25cfb` |
-| Routing and antennas | no marker, no open, no short | clean | r21 | `bb25cfb` |
-| DRC | clean | clean, the kit's main and extra rules | r21 | `bb25cfb` |
-| LVS | clean | clean | r21 | `bb25cfb` |
+| Core clock, setup, slow corner with 5% OCV | 7.142 ns, slack >= 0 | +0.203 ns | r22 | `65a2561` |
+| Fabric clock, setup | 20 ns, slack >= 0 | met | r22 | `65a2561` |
+| Hold, fast corner | slack >= 0 | +0.044 ns (slow corner +0.200 ns) | r22 | `65a2561` |
+| Reset recovery and removal | slack >= 0 | +1.333 ns (slow corner) and +0.098 ns (fast corner) | r22 | `65a2561` |
+| Sample interval | 12 cycles | 12 cycles (bench figure) | r22 | `65a2561` |
+| Decision latency | at most 5 cycles | 5 cycles (bench figure) | r22 | `65a2561` |
+| Size | about 33,000 cells | 31,939 cells, buffers and ties aside (33,308 from synthesis) | r22 | `65a2561` |
+| Outline | 1.25:1, at most 2,078,000 um2 | 1,611.36 x 1,288.98 um (2,077,011 um2), 45.61% at floorplan | r22 | `65a2561` |
+| Keep-out | southeast, a quarter of the height | 322.2 um square, no cells, nothing routed on Metal1 to Metal4 | r22 | `65a2561` |
+| Scan | 8 chains | 7 on clk (1,138 or 1,139 flops), 1 on hclk (77), all flushed | r22 | `65a2561` |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met, with the worst memory pin at 0.184 ns against 0.595 ns | r22 | `65a2561` |
+| Static IR drop | within 3% per rail | 0.11% (VDD), 0.12% (VSS) | r22 | `65a2561` |
+| Power at the workload | reported | 100.3 mW at the typical corner, 29.8 mW of it the clock network | r22 | `65a2561` |
+| Lane-to-tree routed length | at most 1.5 x Manhattan above 100 um | worst 1.19 of 230 such connections | r22 | `65a2561` |
+| Port-register clock arrival (own check) | spread within 300 ps | every group within 236 ps | r22 | `65a2561` |
+| Routing and antennas | no marker, no open, no short | clean | r22 | `65a2561` |
+| DRC | clean | clean, the kit's main and extra rules | r22 | `65a2561` |
+| LVS | clean | clean | r22 | `65a2561` |
 
 ## Status
 
-Release 1.3 is commit `bb25cfb`, and it is signed off. `make signoff` from a clean checkout of that
+Release 1.4 is commit `65a2561`, and it is signed off. `make signoff` from a clean checkout of that
 commit, with an empty build folder, rebuilt every stage from synthesis to GDS and ended in
 `SIGNOFF PASS` with the record compared, and every one of our own checks and the read-back of the
 hand-off views passed. The release run of the sign-off command on its results also ended in
-`SIGNOFF PASS`. Both are run r21, recorded in [runs/r21_release.rst](runs/r21_release.rst). Its
-database is byte for byte that of release 1.2 (runs r18 and r19). Against release 1.2 the flow writes
-the corner capacitance scales once and checks every corner copy of a SPEF, which fixed the one
-weakness found after release 1.2.
+`SIGNOFF PASS`. Both are run r22, recorded in [runs/r22_release.rst](runs/r22_release.rst). The
+design, flow and constraints are those of release 1.3, and the database is the same byte for byte.
+Release 1.4 adds the one row of the pending list, which both runs read.
 
-The pending list was empty at the release. It now holds one row, which is no miss. The sign-off limits
-plan 66,000 synthesized cells, twice the size of the block, so the size check allows up to 99,000. The
-limit is kept as it stands. The integration notes list what the top level must time with its own port
-drivers.
+That row is no miss. The sign-off limits plan 66,000 synthesized cells, twice the size of the block,
+so the size check allows up to 99,000. The limit is kept as it stands. The integration notes list
+what the top level must time with its own port drivers.
 
-Earlier releases: 1.2 is commit `2b395f4` (run r19), and 1.1 is commit `4248c60` (runs r13 and r14).
+Earlier releases: 1.3 is commit `bb25cfb` (run r21), 1.2 is commit `2b395f4` (run r19), and 1.1 is
+commit `4248c60` (runs r13 and r14).
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
