@@ -8,8 +8,9 @@ is an input of the sign-off command, and no full run had read it with that row. 
 ``make signoff NUM_CORES=12`` from a clean checkout of ``65a2561`` into an empty build folder, and
 then ``signoff run signoff/gavarnie_ec.toml --release`` on its results.
 
-Every stage database from synthesis to ``5_3_fillcell.odb`` and the final ``6_final.odb`` are r21's
-byte for byte (``6_final.odb`` md5 ``af58820442e3184de07430ecffc5ffe3``). From the ECO's log::
+Each of the 20 stage databases from ``1_synth.odb`` to ``6_final.odb`` is byte for byte the one
+kept in r19's build folder, which r21 also rebuilt (``6_final.odb`` md5
+``af58820442e3184de07430ecffc5ffe3``). From the ECO's log::
 
     ECO before: setup 0.228 ns (TNS 0.000), hold -0.027 ns (TNS -0.510)
     ECO after: setup 0.203 ns (TNS 0.000), hold 0.044 ns (TNS 0.000)
