@@ -85,9 +85,12 @@ minutes::
     figures: bench_sample_interval_cycles=12 bench_decision_latency_cycles=5 synth_cells=33308 die_area_um2=2.077e+06 core_area_um2=2.0149e+06 cell_area_um2=8.4278e+05 wire_length_um=2.0436e+06 power_mw=100.34 period_ns=7.142 setup_slack_ns=0.20252 hold_slack_ns=0.044497 timed_endpoints=45778 exceptions=6 excepted_endpoints=616 max_delays_ns=47.142 die_aspect_ratio=1.2501
     SIGNOFF PASS gavarnie_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Both runs caught 29 of 30 mutants over all modules and 19 of 20 in control logic. This time the
-release run also set mutant 107 aside by rule and drew again, where r21's release run kept it and
-caught 18 of 20. The two survivors are explained in the verification notes.
+The release run's mutant table counts 29 of 30 caught over all modules (one more proved equivalent)
+and 19 of 20 in control logic. ``make signoff`` wrote its table to the same folder, which the release
+run then replaced, so for that run only its notes remain, and they name the same two survivors and
+the same mutant set aside. This time the release run also set mutant 107 aside by rule and drew
+again, where r21's release run kept it and caught 18 of 20. The two survivors are explained in the
+verification notes.
 
 Release 1.4 is signed off. Both runs end in ``SIGNOFF PASS`` with the record compared, our own
 checks and the views' read-back pass, and the one pending row is no miss. The figures equal those
