@@ -64,9 +64,10 @@ Mutants and coverage
 
 In run r22 (release 1.4) the sign-off command's mutation check catches 29 of 30 mutants over all
 modules and 19 of 20 in control logic in the release run, and ``make signoff`` names the same
-survivors. In run r21 (release 1.3) the release run caught 18 of 20 in control logic, because it kept
-mutant 107 in its draw where the other runs set it aside by rule and draw again. The three survivors
-were read and simulated one by one, and none changes an output at the ports:
+survivors. The release runs of r21 (release 1.3) and r23 (the documents after release 1.4, on r22's
+database) kept mutant 107 in their draw, where the other runs set it aside by rule and drew again, and
+so caught 18 of 20 in control logic. The three survivors were read and simulated one by one, and none
+changes an output at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -238,3 +238,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 842,780
      - `r22 <r22_release.rst>`_
+   * - r23
+     - ``b98a7f3`` (documents after release 1.4), r22's build folder
+     - release run only (PASS)
+     - +0.203
+     - 0
+     - +0.044 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 842,780
+     - `r23 <r23_release_check.rst>`_

@@ -40,14 +40,16 @@ commit, with an empty build folder, rebuilt every stage from synthesis to GDS an
 hand-off views passed. The release run of the sign-off command on its results also ended in
 `SIGNOFF PASS`. Both are run r22, recorded in [runs/r22_release.rst](runs/r22_release.rst). The
 design, flow and constraints are those of release 1.3, and the database is the same byte for byte.
-Release 1.4 adds the one row of the pending list, which both runs read.
+Release 1.4 adds the one row of the pending list, which both runs read. A later release run on the
+documents of `b98a7f3`, with the same results, also ended in `SIGNOFF PASS` (run r23).
 
 That row is no miss. The sign-off limits plan 66,000 synthesized cells, twice the size of the block,
 so the size check allows up to 99,000. The limit is kept as it stands. The integration notes list
 what the top level must time with its own port drivers.
 
 Earlier releases: 1.3 is commit `bb25cfb` (run r21), 1.2 is commit `2b395f4` (run r19), and 1.1 is
-commit `4248c60` (runs r13 and r14).
+commit `4248c60` (runs r13 and r14). Release 1.0, commit `af04cc4` (run r10), was not signed off,
+because one memory data input was 29 ps over its slew limit.
 
 The RTL is frozen at `adc6110`: 741,832 um2 of standard cells at floorplan in the fixed outline of
 1,611.36 x 1,288.98 um, 45.61% starting utilization.
