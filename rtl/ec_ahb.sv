@@ -2,7 +2,9 @@
 // with two wait states, writes with none); register accesses are carried to the core over a four-phase
 // request and acknowledge handshake whose address, data and direction registers have no reset. The
 // core's ready, busy and acknowledge levels come through ec_sync, and for three cycles after hresetn
-// every access that depends on them waits until they have passed the synchronizers.
+// every access that depends on them waits until they have passed the synchronizers. Only the bus
+// outputs and the handshake request are cleared asynchronously by hresetn. The registers that drive
+// port A of the preload memory, and the state that decides a window write, change only at hclk edges.
 module ec_ahb (
   input  logic        hclk,
   input  logic        hresetn,
@@ -74,6 +76,7 @@ module ec_ahb (
   logic [1:0]  settle_q;
   logic        settled;
 
+  logic        bus_ready;
   logic        ack_sync;
   logic        ready_sync;
   logic        busy_sync;
@@ -131,7 +134,9 @@ module ec_ahb (
   assign blocked        = command_pending_q | busy_sync;
 
   // address phase decode
-  assign accept    = hsel & hready & htrans[1] & hreadyout;
+  // bus_ready equals hreadyout outside reset, but it does not rise asynchronously with hresetn
+  assign bus_ready = (state_q == S_IDLE) | (state_q == S_ERROR_END);
+  assign accept    = hsel & hready & htrans[1] & bus_ready;
   assign region_in = haddr[11:10];
   assign index_in  = haddr[9:2];
 
@@ -209,32 +214,38 @@ module ec_ahb (
     endcase
   end
 
+  // bus outputs and request
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+      request_q <= 1'b0;
+    end else begin
+      hreadyout <= (state_d == S_IDLE) || (state_d == S_ERROR_END);
+      hresp     <= (state_d == S_ERROR) || (state_d == S_ERROR_END);
+      request_q <= request_d;
+    end
+  end
+
+  // State and window write are cleared at the first hclk edge in reset. An asynchronous clear would
+  // change the preload memory's select and write enable inside its setup window, and an asynchronous
+  // change of the state or of the pending command could open a window write that was never issued.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       state_q           <= S_IDLE;
-      hreadyout         <= 1'b1;
-      hresp             <= 1'b0;
       write_now_q       <= 1'b0;
-      request_q         <= 1'b0;
       command_pending_q <= 1'b0;
     end else begin
       state_q           <= state_d;
-      hreadyout         <= (state_d == S_IDLE) || (state_d == S_ERROR_END);
-      hresp             <= (state_d == S_ERROR) || (state_d == S_ERROR_END);
       write_now_q       <= write_now_d;
-      request_q         <= request_d;
       command_pending_q <= (start_request & write_q & (index_q[2:0] == WORD_COMMAND)) |
                            (command_pending_q & ~handshake_free);
     end
   end
 
-  // address phase registers
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      region_q <= '0;
-      write_q  <= 1'b0;
-      index_q  <= '0;
-    end else if (accept) begin
+  // Address phase registers have no reset, because index_q addresses the preload memory
+  always_ff @(posedge hclk) begin
+    if (accept) begin
       region_q <= region_in;
       write_q  <= hwrite;
       index_q  <= index_in;

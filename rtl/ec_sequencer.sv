@@ -421,11 +421,10 @@ module ec_sequencer (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_read_data <= '0;
-      reg_error     <= 1'b0;
-    end else if (serve) begin
+  // No reset here. An acknowledge that is already in the bus side's synchronizer when rst_n falls
+  // still completes the access, so the word it returns must stay as read until the request falls.
+  always_ff @(posedge clk) begin
+    if (serve) begin
       reg_read_data <= read_value;
       reg_error     <= command_error;
     end

@@ -44,7 +44,7 @@ reason = "held by the fabric from before its request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.reg_read_data", "u_sequencer.reg_error"]
-reason = "held by the core from before its acknowledge rises until the request falls; the fabric takes them only behind the synchronized acknowledge"
+reason = "held by the core from before its acknowledge rises until the request falls, a core reset included, because they have no reset and change only when the core serves a request; the fabric takes them only behind the synchronized acknowledge"
 
 # Structure
 [[allow]]
