@@ -115,7 +115,7 @@ function:
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-check function
+ci-function: model-check function reset-read reset-read-bad memory-resets memory-resets-bad
 
 ci-layout: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory -j1 signoff-early check-floorplan check-floorplan-bad spef-scale-bad
@@ -127,7 +127,7 @@ SIMCHECK := build/simcheck
 NETLIST ?=
 SCAN_SHIFT = python3 scripts/scan_shift.py $(if $(NETLIST),--netlist $(NETLIST)) --jobs 3
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad reset-read reset-read-bad memory-resets memory-resets-bad
 
 scan-shift:
 	$(SCAN_SHIFT)
@@ -150,6 +150,27 @@ xcheck-bad:
 	! scripts/xcheck.sh --bad > /dev/null
 	grep '^eq_valid\|^XCHECK' $(SIMCHECK)/xcheck/xcheck_bad.log
 	grep -q '^eq_valid unknown' $(SIMCHECK)/xcheck/xcheck_bad.log
+
+# Register reads overtaken by rst_n at offsets across the read, in Icarus
+reset-read:
+	scripts/reset_read.sh
+
+# A core that clears its read data on rst_n must give OKAY with data 0.
+reset-read-bad:
+	! scripts/reset_read.sh --bad > /dev/null
+	grep '^RESET READ' $(SIMCHECK)/reset_read/reset_read_bad.log
+	grep -q ' OKAY  *data 00000000 ' $(SIMCHECK)/reset_read/reset_read_bad.log
+
+# No flip-flop with an asynchronous reset drives port A of the preload memory
+memory-resets:
+	scripts/memory_resets.sh
+
+# Address registers cleared by hresetn again must be reported.
+memory-resets-bad:
+	mkdir -p $(SIMCHECK)
+	! scripts/memory_resets.sh --bad > $(SIMCHECK)/memory_resets_bad.out 2>&1
+	grep '^MEMORY RESETS' $(SIMCHECK)/memory_resets_bad.out
+	grep -q '^flop u_ahb.index_q .* ASYNC' $(SIMCHECK)/memory_resets_bad.out
 
 # Lane-sum routing and clock arrival at the port registers
 # lane-nets reads 6_final.odb, else 5_route.odb. port-clocks takes any database with a clock tree.
@@ -285,7 +306,7 @@ handoff:
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/make-signoff
-SIGNOFF_PARTS := signoff-run check-floorplan lane-nets port-clocks scan-shift xcheck handoff
+SIGNOFF_PARTS := signoff-run check-floorplan lane-nets port-clocks scan-shift xcheck reset-read memory-resets handoff
 
 .PHONY: signoff signoff-run
 signoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds

@@ -171,6 +171,37 @@ way against the requirements and the specification. Its cases are T1 to T5.
      - The schedule names the pass and bank gates.
      - none (text)
 
+The resets were later worked through against the register handshake and the preload port. Those
+cases are U1 and U2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - ``CONTROL`` holds 0xF3 and a read of it is acknowledged by the core. ``rst_n`` falls while the
+       acknowledge is in the bus side's synchronizer. The core cleared its read data and error bit with
+       the reset, and the read completed OKAY with 0. A refused ``COMMAND`` could lose its ERROR the
+       same way, and a reset inside the setup window of ``hclk`` could give a mix of old and zero bits.
+     - high
+     - The read data and error bit have no reset and change only when the core serves a request. A
+       read overtaken by ``rst_n`` completes with ERROR, or OKAY with the value read.
+     - ``make reset-read``
+   * - U2
+     - ``hresetn`` falls in the data phase of a preload window write to word 255, within the memory's
+       setup time before the writing edge. The asynchronous clear of the write flag and word address
+       moved port A inside its setup window, so the data could land in another word.
+     - high
+     - The state, the window write and the pending command clear at an ``hclk`` edge, the address
+       registers have no reset, and the address phase is accepted on the state rather than on the
+       asynchronously set ``hreadyout``.
+     - ``make memory-resets``. A zero-delay simulation cannot show the fault.
+
 Holding a sample that arrives 11 cycles after the previous one was not adopted. The receive strobe is
 the 10.76 MHz symbol strobe retimed to ``clk``, so its spacing is 12 to 14 cycles. A shorter spacing
 is a fault, and the sample is dropped and flagged.

@@ -28,7 +28,8 @@ Ports
      - in
      - 1
      - ``clk``
-     - core reset, active low, asserted asynchronously, released synchronously
+     - core reset, active low, asserted asynchronously, released synchronously. It stays low for at
+       least three ``hclk`` periods (60 ns).
    * - ``rx_valid``
      - in
      - 1
@@ -93,7 +94,8 @@ Ports
      - in
      - 1
      - ``hclk``
-     - fabric reset, active low, asserted asynchronously, released synchronously
+     - fabric reset, active low, asserted asynchronously, released synchronously after at least one
+       ``hclk`` edge
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      -
@@ -129,11 +131,13 @@ Sample and symbol streams
 A sample strobe that arrives at least 12 cycles after the last accepted one opens a slot. The result
 appears five cycles after the strobe. With ``rx_valid`` high in cycle ``k``, ``eq_valid`` is high in
 cycle ``k + 5``, and ``eq_sample`` and ``eq_decision`` change in that cycle and are held until the
-next result. A strobe 1 to 11 cycles after an accepted one is dropped and sets ``OVERRUN``. While
-``RUN`` is 0, or while the core is in reset, sample strobes are ignored and produce nothing.
+next result. A strobe 1 to 11 cycles after an accepted one is dropped and sets ``OVERRUN``. From the
+end of the pass in progress when ``RUN`` is cleared, and while the core is in reset, sample strobes
+are ignored and produce nothing.
 
-Transmit strobes may arrive at any spacing of 12 cycles or more, in any phase to the sample strobes.
-Their handling (gap insertion and slip correction) is given in the specification, section Indices.
+Transmit strobes arrive 12 to 19 cycles apart, in any phase to the sample strobes. A gap of 20 cycles
+or more is taken as a lost strobe and filled with a level-0 symbol. Gap insertion and slip correction
+are given in the specification, section Indices.
 
 Decision strobes are attributed to slots as given in the specification, section Indices. A decision
 strobe sampled from edge 6 of slot ``n`` to edge 5 of slot ``n + 1`` belongs to sample ``n``. Edge
@@ -165,9 +169,10 @@ Registers
 ---------
 
 The registers are in the core domain and are reached through a handshake. Each access therefore takes
-wait states (typically four to six ``hclk`` cycles). Only 32-bit accesses (``hsize = 2``) to word
-addresses are legal. Any other size, an address in no region, a write to a read-only location, and any
-register access while the core is in reset get an ERROR response and change nothing.
+four to seven wait states outside resets, back-to-back accesses included, and a synchronizer that
+resolves late adds one more cycle to the crossing it makes. Only 32-bit accesses (``hsize = 2``) to
+word addresses are legal. Any other size, an address in no region, a write to a read-only location, and
+any register access while the core is in reset get an ERROR response and change nothing.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -199,14 +204,13 @@ register access while the core is in reset get an ERROR response and change noth
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. Other bits read 0. ``RUN`` is set after
-       reset, and the block accepts samples at once. Software clears it to preload before traffic.
+     - bit 0 ``RUN``, bit 1 ``ADAPT``, bits 7:4 ``STEP``. ``RUN`` is set after reset, and the block
+       accepts samples at once. Software clears it to preload before traffic.
    * - 0x004
      - ``DELAY``
      - RW
      - 0x00000010
-     - bits 9:0 bulk delay ``D``. Bits 31:10 of a write are ignored. A value below 16 stores 16 and one
-       above 1,000 stores 1,000.
+     - bits 9:0 bulk delay ``D``. A value below 16 stores 16 and one above 1,000 stores 1,000.
    * - 0x008
      - ``COMMAND``
      - W
@@ -226,6 +230,8 @@ register access while the core is in reset get an ERROR response and change noth
      - R
      - 0
      - bits 15:0 the sample index ``n`` of the next accepted sample, modulo 65,536
+
+Bits that the table does not name read 0 and are ignored on write.
 
 The flags are sticky and are set as given in the specification. ``CORE_RESET`` is set by every core
 reset, including the first, so software can tell that a command was aborted or the configuration lost.
@@ -267,10 +273,13 @@ write to the same word returns the written data.
      - waits until the core's ``BUSY`` level has passed the synchronizer after the reset (three
        ``hclk`` cycles), then OKAY or ERROR as above
    * - register access pending when ``rst_n`` is asserted
-     - completes with ERROR. The core never performs it, before or after its reset
+     - completes with ERROR where ``rst_n`` is asserted at least three ``hclk`` cycles before the edge
+       that would complete the access, and the reset undoes whatever the core did for it. Asserted
+       later, it can complete OKAY, a read with the value read before the reset
    * - register write in progress when ``hresetn`` is asserted
-     - the write is either performed as issued or not at all. The next access is started only after the
-       core has dropped its acknowledge
+     - the write is either performed as issued or not at all. If it is performed, it lands within three
+       ``clk`` cycles of the assertion. The next access is started only after the core has dropped its
+       acknowledge
    * - ``COMMAND`` write with ``RUN`` = 0
      - the command runs rotate-only passes and completes without samples
    * - ``RUN`` set or cleared during a command
@@ -279,6 +288,9 @@ write to the same word returns the written data.
      - the command is aborted, ``BUSY`` falls, ``CORE_RESET`` is set, taps are 0
    * - ``hresetn`` asserted during a command
      - the core completes the command. ``BUSY`` reads as it is once the synchronizer has passed it
+
+The windows see ``BUSY`` through a synchronizer. An access sees it as it was two ``hclk`` cycles before
+the edge that samples its address phase, three where the synchronizer resolves late.
 
 AHB-Lite timing
 ---------------
@@ -301,8 +313,10 @@ Resets
    * - ``rst_n`` alone
      - taps, windows, counters, status and configuration to their reset values, command aborted,
        ``CORE_RESET`` set, outputs low. Decisions still in flight from the decoder get negative indices
-       and are discarded. The fabric side keeps running, and register accesses get ERROR until the
-       release has passed the synchronizer.
+       and are discarded. The fabric side keeps running. Register accesses get ERROR while ``rst_n`` is
+       low and where their address phase is sampled within 60 ns (three ``hclk`` cycles) of its
+       release. From 110 ns after the release they are served, and in between either can happen,
+       depending on the phase of the clocks and on how the synchronizers resolve.
    * - ``hresetn`` alone
      - bus state cleared. The core keeps its configuration, taps and traffic, and its outputs are those
        it would have given without the reset.

@@ -98,17 +98,20 @@ Two rules keep it aligned with ``sigma``:
   first strobe after a core reset. A single lost strobe at the usual spacing of 12 to 14 cycles is
   thus replaced by a level-0 symbol, and the alignment is kept.
 * Slip. At each slot start, the value of ``t`` before that edge is compared with ``sigma`` of the new
-  sample. A transmit strobe sampled at the same edge is written after the comparison. Where
-  ``t - sigma`` is below -1 or above +1, ``t`` is set to ``sigma`` and ``TX_SLIP`` is set. A forward
-  correction also sets the history floor to the new ``t``, and any symbol below the floor reads as
-  missing. One cycle of jitter between the two strobes leaves ``t - sigma`` at 0 or 1 and moves
-  nothing.
+  sample. A transmit strobe sampled at the same edge is written after the comparison, at the corrected
+  ``t``. Where ``t - sigma`` is below -1 or above +1, ``t`` is set to ``sigma`` and ``TX_SLIP`` is set.
+  A forward correction also sets the history floor to the new ``t``, and any symbol below the floor
+  reads as missing. One cycle of jitter between the two strobes leaves ``t - sigma`` at 0 or 1 and
+  moves nothing.
 
 The history value at index ``i``, ``H[i]``, is the last symbol written at ``i`` since the core reset,
 or missing where ``i`` is negative or below the floor. The memory holds 2,048 symbols. This definition
-therefore holds as long as ``t`` has not run more than 854 symbols ahead of ``sigma`` before a
-backward correction. Only a modulator that runs for thousands of symbols while ``RUN`` is 0 can get
-that far ahead. The bulk delay ``D`` (16 to 1,000) is read at each slot start.
+therefore holds as long as ``t`` has not run more than 854 symbols ahead of ``sigma`` before a backward
+correction. While ``RUN`` is 0, ``sigma`` stands still and a stopped modulator inserts a level-0 symbol
+every 20 cycles, so ``t`` is 854 ahead about 17,100 cycles (122 us) after the last strobe. Software
+that clears ``RUN`` to preload can take that long. Beyond that lead, ``H[i]`` is the last symbol
+written at an index equal to ``i`` modulo 2,048. The bulk delay ``D`` (16 to 1,000) is read at each
+slot start.
 
 Filter and regressors
 ---------------------
@@ -233,15 +236,17 @@ puts its taps into the chain cannot pass on the words of the preceding lane in t
 the chain is clocked only in passes, a lane can finish in a later pass. A whole command takes
 ``CANCEL_LANES + 6`` passes (18 at twelve canceller lanes).
 
-While ``RUN`` is 1, the command moves in the sample passes. While ``RUN`` is 0, samples are ignored
-and the command runs rotate-only passes back to back. A rotate-only pass shifts no window, forms no
-sum and applies no update. A preload or snapshot therefore completes without receive traffic. A change
-of ``RUN`` takes effect only when no pass is in progress or at the last step of a pass, so a ring
-always rotates a whole number of passes. Outputs during a preload in traffic mix old and new taps and
-are not defined. Where the preloaded feedback taps 1 to 12 are not zero, those outputs feed back
-through the slicer decisions. Software that preloads in traffic should therefore keep these taps at
-zero. A snapshot is coherent, because adaptation pauses for the command. After a core reset aborts a
-snapshot, the snapshot memory holds a partial set until the next complete snapshot.
+While ``RUN`` is 1, the command moves in the sample passes. While ``RUN`` is 0, samples are ignored and
+the command runs rotate-only passes back to back. The first of them has its edge 0 one ``clk`` edge
+after the command is taken or ``RUN`` is cleared, or at the last step of a pass in progress. A
+rotate-only pass shifts no window, forms no sum and applies no update. A preload or snapshot therefore
+completes without receive traffic. A change of ``RUN`` takes effect only when no pass is in progress or
+at the last step of a pass, so a ring always rotates a whole number of passes. In traffic, the outputs
+whose total is formed in a pass owned by a preload mix old and new taps and are not defined. The last
+of them comes after ``BUSY`` has fallen. Where the preloaded feedback taps 1 to 12 are not zero, those
+outputs feed back through the slicer decisions. Software that preloads in traffic should therefore keep
+these taps at zero. A snapshot is coherent, because adaptation pauses for the command. After a core
+reset aborts a snapshot, the snapshot memory holds a partial set until the next complete snapshot.
 
 Memories
 --------
@@ -281,13 +286,16 @@ side the 20 ns period leaves room for a three-input multiplexer in front of the 
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` (140 MHz) and ``hclk`` (50 MHz) are asynchronous. Configuration and status are held in the
-core domain only. The AHB side reaches them through a four-phase request and acknowledge handshake
-with wait states. The address, write data and direction registers of the handshake have no reset and
-change only when a new request starts after the previous acknowledge has fallen. A fabric reset in the
-middle of a register write therefore either lets the write complete as issued or cancels it, and never
-writes anything else. The tap memories are the data path between the domains. Each crossing goes
-through ``ec_sync`` (two flops) or is a data word held stable by a synchronized handshake.
+``clk`` (140 MHz) and ``hclk`` (50 MHz) are asynchronous. Configuration and status are held in the core
+domain only. The AHB side reaches them through a four-phase request and acknowledge handshake with wait
+states. The address, write data and direction registers of the handshake have no reset and change only
+when a new request starts after the previous acknowledge has fallen. A fabric reset in the middle of a
+register write therefore either lets the write complete as issued or cancels it, and never writes
+anything else. In the same way, the read data and error bit returned by the core have no reset and
+change only when the core serves a request. A core reset that overtakes an acknowledge on its way to
+the bus side therefore leaves the access to complete with the value that was read. The tap memories are
+the data path between the domains. Each crossing goes through ``ec_sync`` (two flops) or is a data word
+held stable by a synchronized handshake.
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously by the reset
 controller of the chip. The block therefore uses them directly and times their release as recovery and
@@ -296,16 +304,20 @@ removal.
 A core reset alone clears taps, windows, counters, status and configuration to their defaults, aborts
 a preload or snapshot, and sets ``CORE_RESET``. While the core is in reset, register accesses get
 ERROR and the core inputs are ignored. A fabric reset alone clears only the bus side, and the core
-keeps its configuration, taps and traffic. After either reset, an access in the first cycle is
-accepted.
+keeps its configuration, taps and traffic. A sample strobe in the first cycle after ``rst_n`` is
+released is accepted as sample 0, and an AHB transfer in the first cycle after ``hresetn`` is released
+is accepted. Register accesses get ERROR until the release of ``rst_n`` has passed the synchronizers:
+every access whose address phase is sampled within 60 ns (three ``hclk`` cycles) of the release, and
+none from 110 ns on.
 
-Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover the update
-path and both regressor windows of each lane, and they are enabled for the 12 steps of every pass.
-Each of the three tap banks of a lane has a gate of its own, which opens only for the four steps in
-which the bank holds the head. The chain stage of a lane is clocked only while a word travels through it, and
-a further gate covers the lane sum register, which is loaded at edge 13 of sample passes. The update registers are placed outside the lanes, one set per group of four lanes,
-with a separate gate that opens when an enabled update is loaded. The increment of each tap is added
-in the step that takes the tap, so no partial update survives the end of a pass.
+Clock gates (``ec_clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) cover the update path
+and both regressor windows of each lane, and they are enabled for the 12 steps of every pass. Each of
+the three tap banks of a lane has a gate of its own, which opens only for the four steps in which the
+bank holds the head. The chain stage of a lane is clocked only while a word travels through it, and a
+further gate covers the lane sum register, which is loaded at edge 13 of sample passes. The update
+registers are placed outside the lanes, one set per group of four lanes, with a separate gate that
+opens when an enabled update is loaded. The increment of each tap is added in the step that takes the
+tap, so no partial update survives the end of a pass.
 
 Units
 -----
@@ -503,8 +515,17 @@ The acknowledge, ready and ``BUSY`` levels of the core each pass through an ``ec
 ``hresetn``, the acknowledge synchronizer starts high, so a new request waits until the core has
 dropped an acknowledge left over from before the reset. For three cycles after ``hresetn``, every
 access that depends on these levels waits. A register access gets ERROR while the ready level of the
-core is low, even when the access is already pending. The preload write and snapshot read windows are
-blocked while a ``COMMAND`` request is in flight or ``BUSY`` is 1.
+core is low, even when the access is already pending, unless its acknowledge has been seen first. The
+preload write and snapshot read windows are blocked while a ``COMMAND`` request is in flight or
+``BUSY`` is 1.
+
+Only ``hreadyout``, ``hresp``, ``hrdata`` and the request are cleared asynchronously by ``hresetn``.
+The state, the window write and the pending command clear at the first ``hclk`` edge in reset, and
+the address-phase registers have no reset. The select, write enable and address of port A of the
+preload memory therefore change only at ``hclk`` edges. A fabric reset asserted at any moment lets a
+window write in its data phase complete as issued and writes no other word. The address phase is
+accepted on the state rather than on ``hreadyout``, because ``hreadyout`` rises asynchronously with
+``hresetn``.
 
 Wrappers
 ~~~~~~~~

@@ -99,3 +99,15 @@ Additional checks
 ``scripts/check_floorplan.py`` checks the placed design against the floorplan and scan targets, and it
 fails on ``tests/cases/floorplan_damage.json``. ``flow/floorplan.tcl`` stops the flow on an illegally
 placed memory, and ``flow/place_guard.tcl`` stops it on an unconnected supply.
+
+``make reset-read`` runs ``tests/reset_read`` in Icarus. It asserts ``rst_n`` alone at 68 offsets, half
+a ``clk`` period apart, across reads of ``CONTROL``, ``STATUS`` and ``SAMPLES``. Every read must end
+with the two-cycle ERROR, or OKAY with the value the register held, and an OKAY must complete less than
+three ``hclk`` periods after the assertion. Each register must show both outcomes. The sweep runs at
+one phase between the clocks. ``make reset-read-bad`` clears the core's read data on ``rst_n`` again and
+must fail with OKAY and data 0.
+
+``make memory-resets`` traces port A of the preload memory in the elaborated RTL back to the first
+flip-flops and fails on any with an asynchronous reset or set. It looks only at the flip-flops that
+drive the port, not at those one stage further back. ``make memory-resets-bad`` gives the address
+registers their clear on ``hresetn`` again and must fail.
