@@ -199,7 +199,9 @@ cases are U1 and U2.
      - high
      - The state, the window write and the pending command clear at an ``hclk`` edge, the address
        registers have no reset, and the address phase is accepted on the state rather than on the
-       asynchronously set ``hreadyout``.
+       asynchronously set ``hreadyout``. The other written ports belong to the core. The history and
+       delay memories are read only at words written since the core reset, and the snapshot memory is
+       written only during a snapshot, which a core reset aborts.
      - ``make memory-resets``. A zero-delay simulation cannot show the fault.
 
 Holding a sample that arrives 11 cycles after the previous one was not adopted. The receive strobe is

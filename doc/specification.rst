@@ -23,9 +23,10 @@ the choice are recorded in the run records.
 The RTL is frozen at commit ``adc6110``, after run r07 passed setup and showed no miss that needs an
 RTL change. From the freeze on, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message and its run record. The tap banks of release 1.5 (commit
-``bf5e4fa``) are such a change, with its reason in the power breakdown of run r24. Synthesis then
-gives 34,991 cells (33,393 with buffers and ties aside), and the starting utilization in the fixed
-outline rises from 45.61% to 46.31%.
+``bf5e4fa``) are such a change, with its reason in the power breakdown of run r24, and so are the
+reset repairs of release 1.7 (commit ``59a4654``), with their reasons in the design review (U1 and U2).
+Synthesis now gives 34,995 cells (33,399 with buffers and ties aside), and the starting utilization in
+the fixed outline is 46.37% (45.61% at the freeze).
 
 Number formats
 --------------
@@ -610,9 +611,10 @@ leaf of its own group. An early leaf gets one more buffer, or becomes ``sg13g2_b
 ``sg13g2_buf_2`` where that brings its registers nearer the target and their slew stays within 0.19 ns
 at the slow corner. A last pass measures the groups again after the leaf changes.
 
-Sign-off reads a skew of 0.230 ns on the routed block of release 1.6 (run r28). Release 1.5 (run r25)
-predates these settings. Its tree has ``sg13g2_buf_8`` at every level, a buffer every 100 um, the
-builder's own balancing and its dummy loads, and a skew of 0.412 ns after routing.
+Sign-off reads a skew of 0.230 ns on the routed block of release 1.6 (run r28) and 0.263 ns on that of
+release 1.7 (run r29). Release 1.5 (run r25) predates these settings. Its tree has ``sg13g2_buf_8`` at
+every level, a buffer every 100 um, the builder's own balancing and its dummy loads, and a skew of
+0.412 ns after routing.
 
 .. list-table:: Clock tree of ``clk`` after the trim (clock-tree database of run r28, slow corner, wires estimated)
    :header-rows: 1

@@ -62,7 +62,7 @@ committed case differs from what the model writes now.
 Mutants and coverage
 --------------------
 
-In runs r25 and r28 (releases 1.5 and 1.6) the sign-off command's mutation check catches 29 of 30
+In runs r25, r28 and r29 (releases 1.5 to 1.7) the sign-off command's mutation check catches 29 of 30
 mutants over all modules and 18 of 20 in control logic, with the same draw. Its survivors are the pass
 term of the new chain gate, bit 1 of the slicer's slot edge, and the reset of ``pass_sample_q``. The
 runs of release 1.4 (r21 to r23) also drew the inverted clock of a sum gate, which survived. The three

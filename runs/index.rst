@@ -298,3 +298,13 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - DRC, routing, LVS and antennas clean
      - 855,419
      - `r28 <r28_clock_trim.rst>`_
+   * - r29
+     - ``59a4654`` (release 1.7, reset repairs), empty build folder
+     - ``make signoff`` from synthesis (PASS); 68.16 mW, clock skew 0.263 ns
+     - +0.087
+     - 0
+     - +0.048 (fast)
+     - 0 (global route)
+     - DRC, routing, LVS and antennas clean
+     - 853,105
+     - `r29 <r29_reset_repairs.rst>`_
