@@ -300,7 +300,7 @@ the placer's routing estimate until a global route exists. Area is the standard-
      - `r28 <r28_clock_trim.rst>`_
    * - r29
      - ``59a4654`` (release 1.7, reset repairs), empty build folder
-     - ``make signoff`` from synthesis (PASS); 68.16 mW, clock skew 0.263 ns
+     - ``make signoff`` from synthesis and the release run (both PASS); 68.16 mW, clock skew 0.263 ns
      - +0.087
      - 0
      - +0.048 (fast)

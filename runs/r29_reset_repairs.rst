@@ -146,3 +146,17 @@ Views
 The views read a worst hold slack of +0.048 ns at the fast corner (on ``rx_sample[7]`` into the sample
 register) and +0.199 ns at the slow corner, without port drivers. Release 1.6's views had read 0.000 ns
 on ``hwdata[13]``. The models agree with the flat block within 3.3 ps.
+
+Release run
+-----------
+
+``signoff run signoff/gavarnie_ec.toml --release -j 8`` from a clean checkout of ``cf82643`` (the
+documents of this run, with the record it wrote), on this run's build folder and into an output folder
+of its own, took 8 minutes and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gavarnie_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant draw was the same as that of ``make signoff``: 29 of 30 caught, 18 of 20 in control logic,
+with survivors 19 and 90, and 108 set aside by the command's rule. ``.ci/run`` on a clean clone of
+``cf82643`` with an empty ``HOME`` exited 0 in 6 min 34 s.

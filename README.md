@@ -44,7 +44,8 @@ synthesis to GDS and ended in `SIGNOFF PASS`, with the record written by that ru
 own checks and the read-back of the hand-off views passed (run r29,
 [runs/r29_reset_repairs.rst](runs/r29_reset_repairs.rst)). The two checks added with this release,
 `make reset-read` and `make memory-resets`, came after that checkout and were run on the same build
-folder with the same RTL. The release run of the sign-off command on these results has not been made.
+folder with the same RTL. The release run of the sign-off command on these results, from a checkout of
+`cf82643` (the documents with that record), also ended in `SIGNOFF PASS` with the record compared.
 
 Release 1.7 repairs two faults where one domain's reset met state that the other domain or a memory
 still used. A register read overtaken by `rst_n` could complete OKAY with 0, because the core cleared
