@@ -61,12 +61,14 @@ ring of each lane in three banks of four. Together they took power at the worklo
 69.85 mW and the clock skew from 0.670 ns to 0.230 ns. The breakdown that led to them is run r24. Both
 releases were signed off by `make signoff` and by a release run.
 
-The pending list holds two rows, and neither is a miss. The sign-off limits plan 66,000 synthesized
+The pending list holds three rows, and none is a miss. The sign-off limits plan 66,000 synthesized
 cells, twice the size of the block, so the size check allows up to 99,000. The limit is kept as it
 stands. The second row lists a gap of the locked bench: no case runs a preload or snapshot in traffic
 with idle cycles between passes while a tap word travels, so one mutant of the chain gate survives
-(doc/verification.rst). The integration notes list what the top level must time with its own port
-drivers.
+(doc/verification.rst). The third, added after the runs of release 1.7, lists the limits of its two new
+checks: `make reset-read` sweeps one phase between the clocks, and `make memory-resets` looks only at
+the flip-flops that drive the memory port. The integration notes list what the top level must time
+with its own port drivers.
 
 Release 1.4 is commit `65a2561`, which `make signoff` rebuilt from an empty build folder in run r22.
 Earlier releases: 1.3 is commit `bb25cfb` (run r21), 1.2 is commit `2b395f4` (run r19), and 1.1 is
